@@ -1,0 +1,205 @@
+======================
+Oita-IFP design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was confirmed against the plan and the kit's views, and the plan
+was fixed. R1 to R16 come from the first review. R17 to R20 come from a second
+review of the fixed plan.
+
+Bench runs are named by their plusargs (``+test=NAME``). The other checks are
+the project's own scripts and the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Aging reads FDB row 0x2A as {A age 2, free}, learning reads it and writes
+       {A, C}, aging writes back {A age 3, free}, and C is lost. A configured
+       static entry can be erased the same way, since every writer rewrites the
+       whole row.
+     - serious
+     - One maintenance engine is the only FDB writer. It does learning, moves,
+       refresh, aging and configuration at one read-modify-write a cycle and
+       holds back an operation whose row has a write in flight.
+     - ``+test=fdb`` (aging, learning and configuration meeting on one row,
+       against the reference model), and an RTL assertion that two writes to one
+       row are never in flight
+   * - R2
+     - Four ports each learn or refresh every 16 cycles while a serial engine
+       needs 6 or more cycles each, so its backlog grows. In parallel, two new
+       addresses for one row with one free way both see it free, and one is
+       lost.
+     - serious
+     - The pipelined engine of R1 with its row hold, an 8-entry learning queue
+       that drops the newest request when full, and learning only from frames
+       that ended without error.
+     - ``+test=fdb``, learning at line rate on all four ports with two new
+       stations into one row, and the table compared against the reference
+       model
+   * - R3
+     - An entry of about 98 bits fills a stream-filter row. Two candidates a
+       key fill to about 50% even with entries moved, and the first greedy
+       failure comes near 92 random streams.
+     - serious
+     - Four candidates a key, two rows in each bank read on consecutive cycles.
+       The host places the entries and may move one.
+     - the reference model placing 480 random streams, and ``+test=fill``
+       looking every one of them up
+   * - R4
+     - 2,048 random stations hashed once into 1,024 two-way rows leave about
+       27% unstored.
+     - minor
+     - d-left hashing over two halves of two banks, four candidates a key, new
+       entries into the emptier half.
+     - the reference model's fill figure for 2,048 random stations, and
+       ``+test=fill``, which learns 1,800 stations and forwards to each
+   * - R5
+     - A lookup that takes the full 22 cycles from its request, with four-port
+       contention on top, returns at cycle 34 at 10G, after the first word has
+       left at 32.
+     - minor
+     - The 22 cycles count from the start-of-frame request. The design takes 13
+       uncontended and 19 contended, and the latency table counts from the FIFO
+       exit, end-of-frame path included.
+     - an RTL assertion on request-to-response latency, and four ports on one
+       bank in ``+test=contention`` (25G) and ``+test=rate10g`` (10G), checking
+       the 32 cycles
+   * - R6
+     - 60 key bits with port, valid, static and age make 68 bits, too many for a
+       64-bit entry, and a 56-bit tag gives false hits.
+     - minor
+     - Store the upper 51 key bits. The row index recovers the rest.
+     - ``+test=fdb``, with stations that differ only in the bits the row index
+       carries
+   * - R7
+     - A 1,518-byte configuration frame carries about 12,000 bits of commands,
+       more flops than the top's budget, if they are held until the frame ends.
+     - serious
+     - One command in each configuration frame, applied after the frame ends
+       without error. Longer or errored frames are discarded whole.
+     - ``+test=config``, with good, errored, long and short configuration
+       frames
+   * - R8
+     - An rx reset in mid-frame drops the write pointer from 13 to 0, three
+       Gray bits change at once, the core never learns of it, and the frame's
+       slot is never freed. A core reset alone makes the reader take 11 entries
+       from an 8-entry FIFO.
+     - serious
+     - Each FIFO is held empty while either domain is in reset, each reset is
+       synchronized into the other domain, the core ends an open frame with an
+       errored word on an rx reset, and a core reset clears the delay line's
+       framing bits.
+     - ``+test=reset_core`` and ``+test=reset_rx``, each reset alone in
+       mid-frame under traffic, with a frame on every port in the first receive
+       cycle after the reset ends
+   * - R9
+     - A 24-byte frame under four-port contention gets its meter response after
+       its last word has left, and a frame of 1 to 3 words never completes its
+       key and waits forever.
+     - serious
+     - Frames under 64 bytes are runts and send no end-of-frame request.
+       Requests and responses carry slot and generation. The end-of-frame budget
+       is in the latency table.
+     - ``+test=contention``, with frames of 1 to 63 bytes and minimum frames on
+       all four ports at once, and the short frames of ``+test=rate10g``
+   * - R10
+     - With partition pins, SRAMs and top flops all at 300 ps, partition flops
+       sit at 570 ps. Skew is 270 ps against 100, about 320 top-to-partition
+       bits miss hold at FF, and the crossing queue-manager outputs miss by 40
+       to 80 ps.
+     - serious
+     - Tree targets by sink type: partition pins about 300 ps, top flops about
+       560 ps, SRAM clock pins about 60 ps ahead of the top flops and hung on
+       the register tree once it is built.
+     - the flat timing run in every mode at both corners, and the skew and
+       insertion check
+   * - R11
+     - Partitions on the die edge leave about 300 port nets without a top-level
+       row for the buffer that each switching port needs, and the rx test muxes
+       of ports 0 and 3 have nowhere to go.
+     - serious
+     - Each partition is inset from its port edge by a strip of rows under
+       10 um, tapped by script, and the crossing ports' pins sit on the middle
+       band.
+     - the CI floorplan check (pin sides, strips, taps, channels) and the
+       sign-off electrical check
+   * - R12
+     - A partition closed with equal arrival at its two clock pins, fed 30 ps
+       apart with OCV on top, times an rx-to-core path at about -36 ps flat,
+       which its own timing view hides.
+     - serious
+     - Each partition closes ``scan_shift`` hold with ``rx_clk`` anywhere within
+       40 ps of ``core_clk``, and the top keeps the two pins within 30 ps.
+     - the flat timing run in ``scan_shift`` at FF
+   * - R13
+     - A pulse threshold of 426.7 ps is more than 853.333 / 2 ps, so every
+       normal phase fails.
+     - minor
+     - Half the core_hi period less one simulator time step.
+     - the clock-mux pulse test, seen to fail once on a deliberately shortened
+       phase
+   * - R14
+     - SDFHx1 adds 0.073 um\ :sup:`2` a flop, so a partition sized from its
+       area before the scan swap starts near 62%, not 58%.
+     - minor
+     - Every outline is sized from the area with each flop at its scan flop's
+       size.
+     - the CI utilization check on the placed design
+   * - R15
+     - A full FIFO has no room for the word that ends a frame cut by overflow.
+     - minor
+     - The FIFO reports full with one entry left.
+     - ``+test=saturation``, checking that every cut frame ends with an
+       errored last word
+   * - R16
+     - At ``tod`` = 2^48 - 300 ns a gate interval of 1,000 ns ends at 700, and
+       a plain comparison advances the gate on every fetch.
+     - minor
+     - Times are compared by their difference modulo 2^48 in the gates, meters
+       and aging.
+     - ``+test=meter_gate``, which starts ``tod`` 12 us before the wrap and
+       cycles a gate and a meter across it
+   * - R17
+     - An asynchronous reset assertion that reaches the synchronously reset
+       address and write-enable registers of an SRAM untimed can write a
+       corrupt word into a table that a core reset must keep.
+     - serious
+     - Every reset synchronizer ends in a flop without reset, which drives all
+       the synchronous resets of its domain, so that assertion and release are
+       both timed.
+     - the flat timing run, and ``+test=reset_core``, which checks that every
+       station learned before the reset still answers
+   * - R18
+     - A configured static FDB entry can coexist with a learned entry for the
+       same key in the other half.
+     - minor
+     - A configuration write is a keyed read-modify-write of both candidate rows
+       that removes every match before it inserts.
+     - ``+test=fdb``, which learns a station and then configures it as static
+       on another port in the other half
+   * - R19
+     - SRAM contents are random at power-up, so frames could be forwarded from
+       garbage entries.
+     - serious
+     - A configuration command clears all twelve SRAMs. Forwarding enable resets
+       to 0, so frames are dropped until the host enables it, and port 0 keeps
+       accepting configuration throughout.
+     - every bench run, which starts with a clear and an enable, and
+       ``+test=config``, in which a frame with an unconfigured VID is dropped
+   * - R20
+     - The east output budget has no clock reference, so the queue manager's
+       timing cannot be matched to it.
+     - serious
+     - Every port budget counts from the mean clock arrival at the port
+       registers (``at_mean_arrival`` in the constraints). The integration notes
+       make the measured insertion delay, by mode and corner, a condition on the
+       connected block's clock tree.
+     - the sign-off timing check of the port budgets, and the integration notes

@@ -1,0 +1,731 @@
+======================
+Oita-IFP specification
+======================
+
+Oita-IFP is the ingress forwarding pipeline for the four backbone ports of a
+16-port zonal Ethernet switch, built in ASAP7 for a core clock of 1.171875 GHz.
+Each port's frames are crossed from the MAC clock to the core clock, their
+headers are hashed and looked up in tables shared by the four ports, and every
+32-bit word leaves the east edge exactly 32 core cycles after it left the
+receive FIFO. A result descriptor goes with the first word of a frame and a
+status with its last. The ports run at 25G or at 10G, and a third mode shifts
+the scan chains. All three modes are closed on one routed database with one set
+of clock trees.
+
+What is seen at the ports and registers, including the table formats and the
+outcome of requests that meet on one resource, is specified in the
+*Oita-IFP interface* document.
+
+
+Levels and sizes
+================
+
+The design is built in two levels. The port partition ``ifp_port`` is hardened
+once and placed four times. Its RTL stays in the top's file list and is
+instantiated with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 18 42
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Contents
+   * - top
+     - ``oita_ifp``
+     - 1
+     - 16,000 of its own
+     - clock muxes, arbiters, lookup engine, learning, aging, meters, gates,
+       configuration, 12 SRAMs
+   * - partition
+     - ``ifp_port``
+     - 4 (``u_port0`` to ``u_port3``)
+     - 21,000 each
+     - receive FIFO, header capture, hashing, in-flight slots, delay line,
+       egress, lookup bus registers
+
+The partition is sized by ``SLOTS``, the number of frames a port can have in
+flight, which may be 3 to 6 at unchanged throughput. It is set after the first
+synthesis to the value whose partition cell count is nearest 21,000. If no value
+in range comes within 15%, the planned size in this document is corrected. The
+design is neither padded nor cut to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Planned
+     - Measured at the first synthesis
+   * - ``SLOTS``
+     - 4
+     - to be filled in
+   * - partition cells
+     - 21,000
+     - to be filled in
+   * - top cells of its own
+     - 16,000
+     - to be filled in
+   * - flops in a partition
+     -
+     - to be filled in
+   * - flops in the top
+     -
+     - to be filled in
+
+
+Clocks and modes
+================
+
+The two core clocks are outputs of the switch PLL, 7.5 and 5 times the
+156.25 MHz SerDes reference. A glitch-free mux at the top selects one of them
+(``core_clk_sel`` = 0 for ``core_hi_clk``, 1 for ``core_lo_clk``) and drives one
+tree for the top and all four partitions. Each MAC supplies its own receive
+clock, asynchronous to the core and to the other MACs. In scan shift a test mux
+at every root (the core mux and the four receive roots) selects ``scan_clk``.
+
+.. list-table:: Clock periods by mode
+   :header-rows: 1
+   :widths: 24 12 22 22 20
+
+   * - Clock (SDC name = port)
+     - Level
+     - ``func_25g``
+     - ``func_10g``
+     - ``scan_shift``
+   * - ``core_hi_clk``
+     - top
+     - 0.853333 ns, selected
+     - running, not selected
+     - running, not selected
+   * - ``core_lo_clk``
+     - top
+     - running, not selected
+     - 1.28 ns, selected
+     - running, not selected
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - top
+     - 2.56 ns
+     - 6.4 ns
+     - blocked by the test mux
+   * - ``scan_clk``
+     - top
+     - blocked
+     - blocked
+     - 10 ns at every root
+   * - ``core_clk``
+     - partition
+     - 0.853333 ns
+     - 1.28 ns
+     - 10 ns
+   * - ``rx_clk``
+     - partition
+     - 2.56 ns
+     - 6.4 ns
+     - 10 ns
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold. TT is used only for power figures. The setup uncertainty is 3% of each
+period and the hold uncertainty is 8 ps. At most 25% of the cells may be SLVT.
+Each mode selects its clock by case analysis on ``test_mode`` and on the outputs
+of the mux's enable registers.
+
+The core mux has two enable synchronizers, each two flops on the falling edge
+of its own clock, and gates each clock with an AND cell of the same type before
+an OR cell merges them. A branch is enabled only after the other has stopped,
+so the merged clock has no pulse shorter than a phase of either input.
+``core_clk_sel`` is asynchronous, and a switch is made only with traffic
+quiesced, as the integration notes describe.
+
+In ``scan_shift`` both clock ports of a partition carry ``scan_clk`` and are
+timed as one clock, so the asynchronous rx-to-core paths are checked for hold.
+
+
+Resets
+======
+
+There is one reset for the core domain (``core_rst_n``) and one for each receive
+domain (``rx_rst_n_0`` to ``rx_rst_n_3``). Each is asserted asynchronously and
+released through its own reset synchronizer: two flops with asynchronous reset,
+then a flop without reset whose output drives every synchronous reset in the
+domain. Assertion and release are therefore both timed paths. The core reset is
+pipelined from the top's synchronizer into each partition. Every other flop has
+a synchronous reset or none, since ASAP7 scan flops have no asynchronous reset.
+``test_mode`` bypasses the synchronizers.
+
+Every receive FIFO is held empty, with both pointers at zero, while either of its
+two domains is in reset. For this each reset is also synchronized into the other
+domain of the FIFO. A reset of one domain alone has the following effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Core reset alone
+     - rx reset of port P alone
+   * - receive FIFOs
+     - all four held empty
+     - port P's held empty
+   * - MAC input
+     - every port ignores its MAC until the first start of frame after release
+     - port P ignores its MAC until the first start of frame after release
+   * - frame open in the partition
+     - ended without a last word, since the delay line's framing bits are
+       cleared
+     - ended by the core side with an errored last word, and its slot is freed
+   * - slots, lookup pipelines, learning queue, meter and gate engines
+     - cleared
+     - port P's slot freed as above, all else unchanged
+   * - SRAM contents
+     - kept
+     - kept
+   * - global and port registers
+     - back to their reset values, so forwarding is disabled until the host
+       enables it again
+     - unchanged
+   * - east outputs
+     - 0 while in reset
+     - port P sends the errored last word, then nothing until a new frame
+   * - other ports
+     -
+     - unaffected
+
+
+Port partition
+==============
+
+The partition runs on ``core_clk`` except for the write side of the receive
+FIFO, which runs on ``rx_clk``.
+
+Receive FIFO
+   Eight entries of 64 data bits with framing, written on ``rx_clk`` and read as
+   two 32-bit words on ``core_clk``, upper half first, with Gray-coded pointers
+   through ``sync_bits``. It reports full with one entry left, so that a frame
+   cut by an overflow still gets its errored last word.
+
+Header capture
+   Captures DA, SA and the C-tag (PCP and VID), or the port's PVID for an
+   untagged frame. The VID is known at word 3, so every key is complete by
+   word 3. A frame under 64 bytes is a runt and is discarded at its last word
+   without an end-of-frame request.
+
+Hashing
+   Two FDB candidates of {VID, MAC}, one in each half of the FDB, for the DA at
+   start of frame and the SA at end of frame. Four stream-filter candidates of
+   {DA, VID, PCP}, two rows in each bank. The index of each FDB half is the low
+   key bits XOR a CRC of the upper ones, so an entry stores only the upper bits.
+
+In-flight slots
+   ``SLOTS`` slots. A slot is held from the first word leaving the FIFO until the
+   last word leaves the east edge, and keeps the SA key, the lookup result, the
+   byte count and the end-of-frame state. Requests and responses carry the slot
+   number and a generation bit, so a late response cannot land on a reused
+   slot. A frame that finds no free slot is forwarded with a drop descriptor.
+
+Delay line
+   A circular buffer of 32 entries of 32 data bits with framing, written and read
+   every cycle, gaps included.
+
+Egress
+   Puts the descriptor on the first word and the status on the last, and checks
+   the byte count against the stream's maximum frame size.
+
+Lookup and configuration buses
+   Start-of-frame and end-of-frame requests and responses, configuration words
+   (port 0 only, selected by the ``cfg_accept`` strap) and port register writes.
+   Every core-domain partition port is registered next to its pin, and the
+   partition's own constraints give the outside 65% of the period at each of
+   them, as input and as output delay.
+
+Top
+===
+
+Arbiters
+   One per SRAM bank. The classes in priority order are start-of-frame lookups,
+   end-of-frame meter operations, then maintenance (learning, configuration,
+   aging and the meter sweep). Ports are served round robin within a class. A
+   lower class waits at most 16 cycles.
+
+Forwarding database
+   d-left hashing over two halves (banks 0 and 1, banks 2 and 3) with two 64-bit
+   entries a row, so a key has four candidate entries. A lookup reads both
+   candidate rows in one cycle. One maintenance engine is the only writer. It
+   does every read-modify-write (learning, station moves, refresh, aging and
+   configuration) at one a cycle, and holds back an operation whose row has a
+   write still in flight. Learning requests come at end of frame, only from
+   frames that ended without error, through an 8-entry queue that drops the
+   newest request when full. A new entry goes to the emptier half.
+
+Stream filter
+   512 single-entry rows with four candidates a key, two rows in each bank read
+   on consecutive cycles, and a full-key compare. A hit gives the stream handle,
+   meter, gate and maximum frame size. Entries are placed by the host, which may
+   move one to make room.
+
+Meters
+   Dual token buckets (committed and excess), coloured at end of frame when the
+   length is known. The read-modify-write loop forwards its result to a
+   back-to-back operation on the same meter. A background sweep refreshes each
+   meter before its timestamp can wrap.
+
+Gates
+   Eight gate engines step through their control lists by time of day, with the
+   next entry fetched ahead. Times are compared by their difference modulo 2^48.
+   Gate state and internal priority are applied at start of frame.
+
+VLAN table
+   The member set is merged with the FDB result into the 16-bit port vector,
+   with ingress filtering and flooding on a miss.
+
+Configuration engine
+   Takes one command from each configuration frame on port 0 and applies it only
+   after the frame has ended without error. It holds the global registers and
+   writes the port registers.
+
+Aging scanner
+   Visits the FDB rows in turn, paced by time of day, through the maintenance
+   engine.
+
+The hashed key, learning and aging follow "An Embedded Networking SoC for purely
+Ethernet MANs/WANs" (Orphanoudakis et al.), section 3.1 (Analysis of the
+Application) and section 4.3 (Connection Memory Management Module). The meters
+follow the colour-blind bandwidth profile algorithm of MEF 10.3, "Ethernet
+Services Attributes Phase 3", section 12 (Bandwidth Profiles), with the
+coupling flag.
+
+
+Latency
+=======
+
+Latency is counted in core cycles from the first word of a frame leaving the
+receive FIFO (cycle 0). The lookup limit of 22 cycles counts from the
+start-of-frame request at the partition pin to its response there. The design
+takes 13 cycles uncontended and 19 with four ports on one bank. An RTL
+assertion fails on any response later than 22 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - 25G
+     - 10G
+   * - word 3 leaves the FIFO
+     - 4
+     - 6
+   * - start-of-frame request at the partition pin
+     - 6
+     - 8
+   * - response, uncontended (request + 13)
+     - 19
+     - 21
+   * - response, four ports on one bank (request + 19)
+     - 25
+     - 27
+   * - descriptor registered, at the latest
+     - 26
+     - 28
+   * - first word leaves the east edge
+     - 32
+     - 32
+   * - minimum frame at one word a cycle, last word leaves the FIFO
+     - 15
+     - 15
+   * - end-of-frame request, after the start-of-frame response
+     - 26
+     - 28
+   * - end-of-frame response, at most request + 14
+     - 40
+     - 42
+   * - last word leaves the east edge with its status
+     - 47
+     - 47
+
+Inside the top, a start-of-frame lookup takes 12 cycles from the top's input
+port to its output port, both bus registers included, and 18 with four ports on
+one bank. An end-of-frame operation takes 12. A port accepts a minimum-size frame
+every 16 core cycles.
+
+
+Memories
+========
+
+Every SRAM is at the top, behind a wrapper module. The Liberty views of the
+macros are typical only, so they carry a 10% derate and every figure that rests
+on them is marked as an estimate. Each SRAM is allowed 2 mW for the IR-drop
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 19 8 24 32
+
+   * - Table
+     - Macro (wrapper)
+     - Count
+     - Bank select
+     - Entry
+   * - FDB, 2,048 entries
+     - ``fakeram_256x128`` (``sram_256x128``)
+     - 4
+     - index bit 8 of each half's own hash
+     - two 64-bit entries a row, upper 51 key bits, port, valid, static, age
+   * - stream filters, 512
+     - ``fakeram_256x128`` (``sram_256x128``)
+     - 2
+     - both read, two rows each
+     - one 91-bit entry a row, full 63-bit key
+   * - meter parameters, 256
+     - ``fakeram_256x128`` (``sram_256x128``)
+     - 1
+     - none
+     - enable, coupling, CIR, CBS, EIR, EBS
+   * - meter state, 256
+     - ``fakeregfile_128x64``, two-port (``regfile_128x64``)
+     - 2
+     - meter bit 0
+     - timestamp, committed and excess tokens
+   * - VLAN table, 4,096 VIDs
+     - ``fakeram7_2048x39`` (``sram_2048x39``)
+     - 2
+     - VID bit 0
+     - valid, 16-bit member set
+   * - gate control lists, 8 gates of 32
+     - ``fakeram7_256x32`` (``sram_256x32``)
+     - 1
+     - none
+     - open, IPV, interval
+
+The bit layout of every entry is given in the *Oita-IFP interface* document,
+section Tables. The kit's register-file model has the wrong ports, so the
+testbench uses a model of its own with the macro's name and pins. A read returns
+its data in the following cycle. The macro's clock-to-output of 218 ps, 240 ps
+with the derate, leaves room for that read in one core_hi cycle, but not for a
+compare after it (estimate).
+
+
+Floorplan
+=========
+
+Outlines
+--------
+
+Every outline is 1.25 times as tall as it is wide. A partition's core is its cell
+area over 0.58, and the top's core is its own cells, the SRAMs and the four
+partition outlines over 0.53. The cell area counts each flop at the area of the
+scan flop that replaces it. The derivation below gives partitions of about
+66 x 82 um and a die of about 251 x 313 um.
+
+Placement
+---------
+
+The partitions sit in the four corners of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Instance
+     - Corner
+     - Orientation
+   * - ``u_port0``
+     - north-west
+     - N
+   * - ``u_port1``
+     - north-east
+     - N
+   * - ``u_port2``
+     - south-east
+     - FS
+   * - ``u_port3``
+     - south-west
+     - FS
+
+A partition has its MAC pins on its west edge, its queue-manager pins on its
+east edge, and its lookup and configuration pins on its south edge with
+``core_clk`` at the middle. In both orientations the south edge faces the die's
+middle band.
+
+The middle band and the central column between the partitions hold the top logic
+and the SRAMs. The arbiters and the result merge sit at the die centre. The four
+FDB banks and the two stream-filter banks lie along the band beside them with
+their pin edges toward the logic. The two VLAN SRAMs, 167 um tall, stand upright
+in the central column with their address ends toward the arbiters and their read
+ends toward the merge. The gate engines and the ``tod`` input register are placed at
+the north end of the central column, and the clock muxes at its south end. No
+macro is rotated. A macro is mirrored where that turns its pin edge toward the
+logic it serves, because every pin of a fakeram is on one edge.
+
+Each partition is inset from its west or east die edge by a strip of rows under
+10 um wide, tapped by script. The strip holds the port buffers and that port's
+rx test mux. All other gaps between hard objects (partitions and SRAMs) are
+under 10 um and carry no standard cells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Die edge
+     - Ports
+     - Order
+   * - west
+     - ``rx_*`` of ports 0 to 3
+     - 0, 1, 2, 3 from north to south
+   * - east
+     - ``tx_*`` of ports 0 to 3
+     - 1, 0, 3, 2 from north to south
+   * - north
+     - ``tod``
+     -
+   * - south
+     - core clocks, clock select, core reset, scan and test pins
+     -
+
+The west pins of ports 1 and 2 and the east pins of ports 0 and 3 sit on the
+middle band, so their buses cross the die there on M6 and M7, buffered in the
+top region.
+
+Power and routing
+-----------------
+
+A partition has rails on M1 and M2, straps on M4 and M5, and its supply pins on
+M5. The top adds straps on M5, M6 and M7, joins the partitions and the SRAMs
+(supply pins on M4) from above, and is fed from M7. Partitions route on M1 to
+M5, the top on M1 to M7.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. A partition is held to 1% and the top to 2%.
+
+
+Clock trees
+===========
+
+The core tree has targets by sink type, measured from the core mux output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Sinks
+     - Insertion delay
+     - Skew
+   * - partition ``core_clk`` pins
+     - about 300 ps
+     -
+   * - partition flops (270 ps inside)
+     - about 570 ps
+     -
+   * - top flops
+     - about 560 ps
+     -
+   * - SRAM clock pins
+     - about 60 ps ahead of the top flops (estimate)
+     -
+   * - every core flop, both modes, flat
+     - at most 595 ps
+     - 100 ps
+   * - rx flops, from ``rx_clk_P``
+     - at most 350 ps
+     - 80 ps
+
+The two mux branches are built from matched cells and placed symmetrically, so
+that both PLL inputs see the same tree. The SRAM clock pins are taken off the
+tree builder's macro tree and hung on the register tree once it is built, early
+enough to relieve the hold of their inputs.
+
+In ``scan_shift``, ``scan_clk`` reaches each rx test mux through a delay that
+brings it to the partition's ``rx_clk`` pin within 30 ps of its ``core_clk`` pin.
+Each partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps
+before to 40 ps after ``core_clk`` (source latency, early and late). The flat
+timing run checks the pair.
+
+
+Test
+====
+
+Scan chains stay within one clock domain. There are 20 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - rx chains
+     - Core chains
+     - Pins
+   * - each partition
+     - 1
+     - 3
+     - ``scan_in[4P+3:4P]``, ``scan_out[4P+3:4P]``
+   * - top
+     - 0
+     - 4
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+
+Flops are swapped to SDFH and stitched by location with an odb script, because
+``scan_replace`` fails on ASAP7. The reset synchronizers and the clock-mux flops
+are left out of the chains. Clock gates take ``scan_en`` on their test pin. The
+chain lengths follow from the flop counts measured at the first synthesis.
+
+
+Derivation of sizes and margins
+===============================
+
+Outline sizes
+-------------
+
+The cell area is planned at 0.15 um\ :sup:`2` a cell, with each flop counted
+at its scan flop (SDFHx1, 0.3645 um\ :sup:`2`, against 0.2916 um\ :sup:`2` for
+DFFHQNx1). Without that 0.073 um\ :sup:`2` a flop, a partition placed at 58%
+would start near 62%. The SRAM areas are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um\ :sup:`2`)
+     - Outline (um)
+   * - partition cells, 21,000 x 0.15
+     - 3,150
+     -
+   * - partition core, 3,150 / 0.58
+     - 5,431
+     - 65.9 x 82.4
+   * - top cells, 16,000 x 0.15
+     - 2,400
+     -
+   * - SRAMs, 7 x 16.72 x 84, 2 x 20.33 x 166.6, 8.36 x 42, 2 x 8.36 x 33.6
+     - 17,518
+     -
+   * - four partition outlines
+     - 21,724
+     -
+   * - top core, 41,642 / 0.53
+     - 78,570
+     - 250.7 x 313.4
+   * - partition outline from the first synthesis
+     - measured at the first synthesis
+     - to be filled in
+   * - top outline from the first synthesis
+     - measured at the first synthesis
+     - to be filled in
+
+Latency budget
+--------------
+
+A 64-bit word reaches the core every 3 core cycles at 25G (2.56 / 0.853333 ns)
+and every 5 at 10G (6.4 / 1.28 ns). Word 3 is the lower half of the second 64-bit
+word, so it leaves the FIFO at cycle 4 or 6. Hashing and the request register
+take two more cycles. The top answers in 12 cycles from its input port to its
+output port, and the partition's input register adds one, which gives 13. The
+longest wait under contention is at a stream-filter bank, where each port reads
+two rows on consecutive cycles, so that four ports take eight cycles and the
+last starts six cycles late. That gives 19. With the descriptor register the
+result is ready at cycle 26 (25G) or 28 (10G), 6 or 4 cycles before the first
+word leaves at 32. A response at the assertion limit of 22 would still be
+registered at cycle 31 at 10G.
+
+The end-of-frame path is tightest for a minimum frame whose 16 words leave the
+FIFO on consecutive cycles. Its request waits for the start-of-frame response,
+and under contention its response comes at cycle 40 or 42, against cycle 47 for
+its last word at the east edge. A longer frame sends its request once its last
+word has left the FIFO, which leaves 17 cycles or more before that word reaches
+the east edge.
+
+Setup uncertainty
+-----------------
+
+The setup uncertainty is 3% of each period. At 25G it leaves 827.7 ps of the
+core period for the clock-to-output, logic, wire and setup of a path, which is
+about 12 to 14 gate levels at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Period (ns)
+     - Uncertainty (ps)
+   * - core, 25G
+     - 0.853333
+     - 25.6
+   * - core, 10G
+     - 1.28
+     - 38.4
+   * - rx, 25G
+     - 2.56
+     - 76.8
+   * - rx, 10G
+     - 6.4
+     - 192
+   * - scan
+     - 10
+     - 300
+
+Clock-mux pulse threshold
+-------------------------
+
+1,000 switches each way in RTL simulation, with traffic quiesced, must show no
+output pulse shorter than half a core_hi period. Half the period is 426.667 ps.
+The simulator rounds every clock phase to its time precision, so a normal phase
+can measure one step short, and the threshold is half the period less one time
+step. At a precision of 1 fs the test fails on a pulse shorter than 426.666 ps.
+
+Receive FIFO
+------------
+
+The reader takes an entry every two core cycles, faster than the MAC writes in
+either mode, so the FIFO only fills while the MAC clock outruns the core. The
+writer sees an entry as used until the read pointer has come back through two
+rx_clk stages, a round trip of about five rx_clk cycles. Eight entries cover that
+with room to spare, and Gray pointers need a power of two. Full is reported with
+one entry left, because a frame cut by an overflow must still get its errored
+last word.
+
+Slots
+-----
+
+A minimum frame holds its slot from its first word leaving the FIFO (cycle 0)
+until its last word leaves the east edge (cycle 47), 48 cycles. At one minimum
+frame every 16 cycles that needs three slots. A longer frame of n words holds its
+slot for n + 32 cycles and the next frame cannot start for n cycles, so three
+slots are enough for every frame of 64 bytes or more. ``SLOTS`` = 4 leaves one
+spare.
+
+Meter timestamp and sweep
+-------------------------
+
+A meter stores ``tod[21:6]``, 16 bits in units of 64 ns, so its elapsed time
+wraps after 2^16 x 64 ns = 4.19 ms. The sweep visits one meter every 1,024 core
+cycles, so every meter is refreshed each 262,144 cycles: 224 us at 25G and
+336 us at 10G, 12.5 times inside the wrap at the slower rate.
+
+Time of day
+-----------
+
+``tod`` counts nanoseconds in 48 bits and wraps after 2^48 ns, about 78 hours.
+Gates and aging compare times by their difference modulo 2^48, and meters by the
+difference of their 16-bit timestamps, so the wrap needs no special handling.
+
+Scan-shift clock window
+-----------------------
+
+The top matches the two clock pins of each partition within 30 ps, and each
+partition closes hold for 40 ps either way. The 10 ps between the two figures is
+left for on-chip variation on the separate branches at the top.
+
+
+References
+==========
+
+- "An Embedded Networking SoC for purely Ethernet MANs/WANs", Th. Orphanoudakis,
+  G. Kornaros, I. Mavroidis, A. Nikologiannis, I. Papaefstathiou, sections 3.1
+  and 4.3.
+- MEF 10.3, "Ethernet Services Attributes Phase 3", section 12 (Bandwidth
+  Profiles).
