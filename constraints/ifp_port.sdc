@@ -1,0 +1,113 @@
+source /opt/signoff/sdc.tcl
+
+# mode
+# The flow sets no mode and gets func_25g with scan_en left free, so that the
+# scan enable tree is built and timed.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set scan_en_free 0
+} else {
+  set mode func_25g
+  set scan_en_free 1
+}
+set core_period [dict get {func_25g 853.333 func_10g 1280.0 scan_shift 10000.0} $mode]
+set rx_period [dict get {func_25g 2560.0 func_10g 6400.0 scan_shift 10000.0} $mode]
+set test_value [dict get {func_25g 0 func_10g 0 scan_shift 1} $mode]
+
+# core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# receive clock
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
+set_clock_uncertainty -setup [expr {0.03 * $rx_period}] [get_clocks rx_clk]
+set_clock_uncertainty -hold 8 [get_clocks rx_clk]
+
+# In shift both pins carry scan_clk, matched within 30 ps at the top. The
+# partition closes with rx_clk anywhere from 40 ps before to 40 ps after
+# core_clk, so that the crossing paths keep their hold wherever it is placed.
+if {$mode eq "scan_shift"} {
+  set_clock_latency -source -early -40 [get_clocks rx_clk]
+  set_clock_latency -source -late 40 [get_clocks rx_clk]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test pins
+# test_mode is low in both rates and high in shift
+set_case_analysis $test_value [get_ports test_mode]
+if {!$scan_en_free} {
+  # scan_en is low in both rates and high in shift
+  set_case_analysis $test_value [get_ports scan_en]
+}
+
+# drivers and loads
+# write_timing_model adds a clock port's driver to every arc of the block's
+# views, so WRITE_VIEWS leaves the clock ports undriven.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk}]
+}
+set_load 10 [all_outputs]
+
+set core_outside [at_mean_arrival core_clk]
+set rx_outside [at_mean_arrival rx_clk]
+
+# west, MAC inputs
+set mac_inputs [get_ports {rx_data* rx_valid rx_sop rx_eop rx_err rx_empty*}]
+set_input_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] $mac_inputs
+set_input_delay {*}$rx_outside -min 0 $mac_inputs
+
+# east, queue manager outputs
+set queue_outputs [get_ports {tx_data* tx_valid tx_sop tx_eop tx_empty* tx_desc* tx_status*}]
+set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $queue_outputs
+set_output_delay {*}$core_outside -min 0 $queue_outputs
+
+# south, lookup and configuration buses
+set bus_inputs [get_ports {core_rst_n cfg_accept srsp_* ersp_* preg_*}]
+set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $bus_inputs
+set_input_delay {*}$core_outside -min 0 $bus_inputs
+set bus_outputs [get_ports {sreq_* ereq_* cfgw_*}]
+set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $bus_outputs
+set_output_delay {*}$core_outside -min 0 $bus_outputs
+
+# south, scan chains
+# the flow times a free scan_en like the chain inputs
+set scan_inputs [get_ports scan_in*]
+if {$scan_en_free} {
+  set scan_inputs [get_ports {scan_in* scan_en}]
+}
+set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# receive reset
+# test_mode bypasses the reset synchronizers, so in shift rx_rst_n is a plain
+# input on the receive clock
+if {$mode eq "scan_shift"} {
+  set_input_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] [get_ports rx_rst_n]
+  set_input_delay {*}$rx_outside -min 0 [get_ports rx_rst_n]
+} else {
+  # rx_rst_n comes straight from the MAC and is asserted asynchronously in
+  # both domains. It gets the partition's 35% of the core_hi period up to
+  # its synchronizers and no hold check.
+  set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
+  set_false_path -hold -from [get_ports rx_rst_n]
+}
+
+# rx and core crossings
+if {$mode ne "scan_shift"} {
+  # The receive FIFO's Gray pointers, its entries and the two reset crossings
+  # pass between asynchronous clocks through synchronizers. Their skew is held
+  # within one core_hi period, and hold does not apply.
+  set_max_delay -ignore_clock_latency 853.333 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency 853.333 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+}
