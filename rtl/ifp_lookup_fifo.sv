@@ -1,0 +1,61 @@
+module ifp_lookup_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input clk,
+  input rst_n,
+  input push,
+  input [WIDTH-1:0] push_data,
+  input pop,
+  output head_valid,
+  output [WIDTH-1:0] head_data
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  // entry 0 is the head, so a pop shifts the others down
+  for (genvar i = 0; i < DEPTH - 1; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        if (COUNT_W'(i + 1) < count) begin
+          entry[i] <= entry[i+1];
+        end else if (push && COUNT_W'(i + 1) == count) begin
+          entry[i] <= push_data;
+        end
+      end else if (push && COUNT_W'(i) == count) begin
+        entry[i] <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && count == COUNT_W'(pop ? DEPTH : DEPTH - 1)) begin
+      entry[DEPTH-1] <= push_data;
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_data = entry[0];
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == COUNT_W'(DEPTH)))
+      else $error("ifp_lookup_fifo: push into a full fifo");
+      assert (!(pop && !head_valid))
+      else $error("ifp_lookup_fifo: pop from an empty fifo");
+    end
+  end
+
+endmodule

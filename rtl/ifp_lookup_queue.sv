@@ -1,0 +1,54 @@
+module ifp_lookup_queue #(
+  parameter int WIDTH = 8
+) (
+  input clk,
+  input rst_n,
+  input push,
+  input [WIDTH-1:0] push_data,
+  input pop,
+  output next_valid,
+  output [WIDTH-1:0] head_data
+);
+
+  logic [1:0] count;
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop ? (count == 2'd1 && push) : (count == 2'd0 && push)) begin
+      head <= push_data;
+    end else if (pop && count == 2'd2) begin
+      head <= second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && count == (pop ? 2'd2 : 2'd1)) begin
+      second <= push_data;
+    end
+  end
+
+  assign head_data = head;
+
+  // head valid in the next cycle, for the registered arbitration
+  assign next_valid = push || count == 2'd2 || (count == 2'd1 && !pop);
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 2'd2))
+      else $error("ifp_lookup_queue: request arrived with the queue full");
+      assert (!(pop && count == 2'd0))
+      else $error("ifp_lookup_queue: pop from an empty queue");
+    end
+  end
+
+endmodule
