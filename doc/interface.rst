@@ -246,7 +246,8 @@ and its current entry has a valid IPV. Otherwise it is the frame's PCP.
      - forwarding enable is 0, the port is disabled, or a clear is running
    * - 2
      - no slot
-     - no free in-flight slot at start of frame
+     - no free in-flight slot at start of frame, or a start-of-frame request
+       too soon after the previous one (see Start-of-frame request)
    * - 3
      - VLAN
      - the VID entry is invalid, or the ingress port is not a member
@@ -434,7 +435,14 @@ specification*, section Latency.
 Start-of-frame request
 ----------------------
 
-Sent for every frame that got a slot and whose word 3 has left the FIFO.
+Sent for every frame that got a slot and whose word 3 has left the FIFO, as long
+as the port's previous request was sent at least 8 core cycles earlier. The top
+queues two requests a port and shares one lookup every 2 cycles among the four
+ports, so closer requests could overflow its queue. A frame whose request would
+come sooner gets none. It leaves the east edge with drop 1, reason 2 and vector
+0, sends no end-of-frame request and is neither learned nor metered. Only a
+frame of fewer than 8 words (a runt, or a frame cut by a FIFO overflow) can be
+followed that closely.
 
 .. list-table::
    :header-rows: 1

@@ -224,6 +224,10 @@ In-flight slots
    byte count and the end-of-frame state. Requests and responses carry the slot
    number and a generation bit, so a late response cannot land on a reused
    slot. A frame that finds no free slot is forwarded with a drop descriptor.
+   So is a frame whose start-of-frame request would follow the port's previous
+   one too closely for the top's request queue. It keeps its slot until its last
+   word leaves, but makes no lookup. The spacing rule is given in the *Oita-IFP
+   interface*, section Start-of-frame request.
 
 Delay line
    A circular buffer of 32 entries of 32 data bits with framing, written and read

@@ -73,6 +73,9 @@ module ifp_port #(
   localparam int DELAY_DEPTH = 28;
   localparam int LINE_W = 42;
 
+  // four ports share one lookup every 2 cycles and each queues only two requests
+  localparam int REQUEST_SPACING = 8;
+
   // scan chains are stitched in the flow
   assign scan_out = 4'd0;
 
@@ -190,11 +193,12 @@ module ifp_port #(
   );
 
   // header capture and start-of-frame request
+  logic        header_refused;
   logic        header_config;
   logic [47:0] header_sa;
   logic [17:0] header_sa_index;
 
-  ifp_port_header #(.SLOTS(SLOTS)) u_header (
+  ifp_port_header #(.SLOTS(SLOTS), .SPACING(REQUEST_SPACING)) u_header (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -216,6 +220,7 @@ module ifp_port #(
     .sreq_pcp(sreq_pcp),
     .sreq_fdb_index(sreq_fdb_index),
     .sreq_sf_rows(sreq_sf_rows),
+    .header_refused(header_refused),
     .header_config(header_config),
     .header_sa(header_sa),
     .header_sa_index(header_sa_index)
@@ -261,6 +266,7 @@ module ifp_port #(
     .allocate_slot(frame_slot),
     .header_valid(sreq_valid),
     .header_slot(sreq_slot),
+    .header_refused(header_refused),
     .header_config(header_config),
     .header_sa(header_sa),
     .header_vid(sreq_vid),
@@ -366,5 +372,27 @@ module ifp_port #(
     .tx_desc(tx_desc),
     .tx_status(tx_status)
   );
+
+  // request spacing check
+  localparam int GAP_W = $clog2(REQUEST_SPACING + 1);
+
+  // checks wait for the first reset, seen by a bit because a bit starts at 0
+  bit               reset_seen;
+  logic [GAP_W-1:0] request_gap;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (!rst_n) begin
+      request_gap <= GAP_W'(REQUEST_SPACING);
+    end else if (sreq_valid) begin
+      request_gap <= GAP_W'(1);
+    end else if (request_gap != GAP_W'(REQUEST_SPACING)) begin
+      request_gap <= request_gap + GAP_W'(1);
+    end
+    if (reset_seen && sreq_valid) begin
+      assert (request_gap == GAP_W'(REQUEST_SPACING))
+      else $error("start-of-frame request %0d cycles after the previous one", request_gap);
+    end
+  end
 
 endmodule

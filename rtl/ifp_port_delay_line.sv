@@ -22,8 +22,12 @@ module ifp_port_delay_line #(
     end
   end
 
+  // checks wait for the first reset, seen by a bit because a bit starts at 0
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (reset_seen && rst_n) begin
       assert ($onehot(position))
       else $error("delay line position is not one-hot");
     end

@@ -104,12 +104,16 @@ module ifp_port_egress #(
   assign release_valid = last && line_slotted;
   assign release_slot = line_slot;
 
+  // checks wait for the first reset, seen by a bit because a bit starts at 0
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (first && line_slotted) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (reset_seen && first && line_slotted) begin
       assert (ready || arrived)
       else $error("frame of slot %0d reached egress without its start-of-frame response", line_slot);
     end
-    if (last && line_slotted) begin
+    if (reset_seen && last && line_slotted) begin
       assert (!unfinished)
       else $error("frame of slot %0d reached its last word with its end-of-frame lookup open", line_slot);
     end

@@ -1,5 +1,6 @@
 module ifp_port_header #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 4,
+  parameter int SPACING = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +23,7 @@ module ifp_port_header #(
   output logic [2:0]       sreq_pcp,
   output logic [17:0]      sreq_fdb_index,
   output logic [31:0]      sreq_sf_rows,
+  output logic             header_refused,
   output logic             header_config,
   output logic [47:0]      header_sa,
   output logic [17:0]      header_sa_index
@@ -175,6 +177,24 @@ module ifp_port_header #(
     end
   end
 
+  // request spacing, counted from the last request sent
+  localparam int GAP_W = $clog2(SPACING + 1);
+
+  logic [GAP_W-1:0] gap;
+  logic             spaced;
+
+  assign spaced = gap == GAP_W'(SPACING);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= GAP_W'(SPACING);
+    end else if (request && spaced) begin
+      gap <= GAP_W'(1);
+    end else if (!spaced) begin
+      gap <= gap + GAP_W'(1);
+    end
+  end
+
   // request register
   logic       request_clock;
   logic [8:0] vid_index0_held;
@@ -188,7 +208,8 @@ module ifp_port_header #(
   );
 
   always_ff @(posedge clk) begin
-    sreq_valid <= rst_n && request;
+    sreq_valid <= rst_n && request && spaced;
+    header_refused <= rst_n && request && !spaced;
   end
 
   always_ff @(posedge request_clock) begin

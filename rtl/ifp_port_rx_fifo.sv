@@ -101,8 +101,12 @@ module ifp_port_rx_fifo (
     writer_held <= writer_hold;
   end
 
+  // checks wait for the first reset, seen by a bit because a bit starts at 0
+  bit writer_reset_seen;
+
   always_ff @(posedge rx_clk) begin
-    if (write_enable) begin
+    writer_reset_seen <= writer_reset_seen || writer_hold;
+    if (writer_reset_seen && write_enable) begin
       assert (used < 4'd8)
       else $error("receive fifo written while full");
     end
@@ -245,8 +249,11 @@ module ifp_port_rx_fifo (
     end
   end
 
+  bit reader_reset_seen;
+
   always_ff @(posedge clk) begin
-    if (reader_enable) begin
+    reader_reset_seen <= reader_reset_seen || !rst_n;
+    if (reader_reset_seen && reader_enable) begin
       assert (4'(write_pointer_core - read_pointer) <= 4'd8)
       else $error("receive fifo read past its write pointer");
       assert (data_select == frame_select && data_select == ENTRIES'(1) << read_pointer[2:0])

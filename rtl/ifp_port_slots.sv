@@ -10,6 +10,7 @@ module ifp_port_slots #(
   input  logic [2:0]                  allocate_slot,
   input  logic                        header_valid,
   input  logic [2:0]                  header_slot,
+  input  logic                        header_refused,
   input  logic                        header_config,
   input  logic [47:0]                 header_sa,
   input  logic [11:0]                 header_vid,
@@ -102,6 +103,7 @@ module ifp_port_slots #(
   logic [SLOTS-1:0]       ended;
   logic [SLOTS-1:0]       ready;
   logic [SLOTS-1:0]       short;
+  logic [SLOTS-1:0]       refused;
   logic [SLOTS-1:0]       disabled;
   logic [SLOTS-1:0]       learn_allowed;
   logic [SLOTS-1:0]       ereq_done;
@@ -143,6 +145,7 @@ module ifp_port_slots #(
         ended[k] <= 1'b0;
         ready[k] <= 1'b0;
         short[k] <= 1'b0;
+        refused[k] <= 1'b0;
         ereq_done[k] <= 1'b0;
         colour_pending[k] <= 1'b0;
         colour[k] <= ifp_pkg::COLOUR_GREEN;
@@ -153,6 +156,7 @@ module ifp_port_slots #(
           ended[k] <= 1'b0;
           ready[k] <= 1'b0;
           short[k] <= 1'b0;
+          refused[k] <= 1'b0;
           ereq_done[k] <= 1'b0;
           colour_pending[k] <= 1'b0;
           colour[k] <= ifp_pkg::COLOUR_GREEN;
@@ -166,6 +170,10 @@ module ifp_port_slots #(
           if (end_short) begin
             ready[k] <= 1'b1;
           end
+        end
+        if (header_refused && header_slot == 3'(k)) begin
+          refused[k] <= 1'b1;
+          ready[k] <= 1'b1;
         end
         if (response_hit[k]) begin
           ready[k] <= 1'b1;
@@ -291,15 +299,16 @@ module ifp_port_slots #(
     assign meter[k] = stored_meter;
     assign max_size[k] = stored_max_size;
 
-    // a frame that ended before word 3 has a fixed descriptor
-    assign slot_desc[k] = short[k] ? {13'd0, disabled[k] ? ifp_pkg::REASON_DISABLED : ifp_pkg::REASON_NONE, 1'b1, 16'd0}
-                                   : stored_desc;
+    // a frame that ended before word 3 or was refused its request has a fixed descriptor
+    assign slot_desc[k] = refused[k] ? {13'd0, ifp_pkg::REASON_NO_SLOT, 1'b1, 16'd0}
+                          : short[k] ? {13'd0, disabled[k] ? ifp_pkg::REASON_DISABLED : ifp_pkg::REASON_NONE, 1'b1, 16'd0}
+                          : stored_desc;
   end
 
   // oversize, ahead of the last word
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      oversize[k] <= ready[k] && !short[k] && max_size[k] != 14'd0 && length[k] > max_size[k];
+      oversize[k] <= ready[k] && !short[k] && !refused[k] && max_size[k] != 14'd0 && length[k] > max_size[k];
     end
   end
 
@@ -308,7 +317,7 @@ module ifp_port_slots #(
     for (int k = 0; k < SLOTS; k++) begin
       learn_wanted[k] = learn_allowed[k] && !error[k] && !multicast[k] && !config_frame[k];
       meter_wanted[k] = meter_hit[k];
-      ereq_wanted[k] = busy[k] && ended[k] && ready[k] && !ereq_done[k] && !runt[k]
+      ereq_wanted[k] = busy[k] && ended[k] && ready[k] && !ereq_done[k] && !runt[k] && !refused[k]
                        && (learn_wanted[k] || meter_wanted[k]);
     end
     ereq_pick = ereq_wanted & ~(ereq_wanted - SLOTS'(1));
@@ -401,16 +410,19 @@ module ifp_port_slots #(
   end
 
   // lookup latency, measured at the pins
+  // checks wait for the first reset, seen by a bit because a bit starts at 0
+  bit                    reset_seen;
   logic [SLOTS-1:0][4:0] request_age;
 
   always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
     for (int k = 0; k < SLOTS; k++) begin
       if (header_valid && header_slot == 3'(k)) begin
         request_age[k] <= 5'd1;
       end else if (request_age[k] != 5'd31) begin
         request_age[k] <= request_age[k] + 5'd1;
       end
-      if (rst_n && response_hit[k]) begin
+      if (reset_seen && rst_n && response_hit[k]) begin
         assert (request_age[k] <= 5'd23)
         else $error("start-of-frame response of slot %0d later than 22 cycles", k);
       end
