@@ -114,13 +114,17 @@ module four_state_tb;
 
   // control outputs once the resets have acted
   task automatic check_outputs(input string when);
+    logic [2:0] framing;
+    logic [39:0] fields;
     checked = checked + 1;
     for (int port = 0; port < 4; port++) begin
-      if ($isunknown({tx_valid[port], tx_sop[port], tx_eop[port]})) begin
+      framing = {tx_valid[port], tx_sop[port], tx_eop[port]};
+      fields = {tx_desc[port], tx_status[port], tx_empty[port]};
+      if ($isunknown(framing)) begin
         $display("FOUR-STATE FAIL %s: port %0d framing %b%b%b", when, port, tx_valid[port], tx_sop[port], tx_eop[port]);
         errors = errors + 1;
       end
-      if ($isunknown({tx_desc[port], tx_status[port], tx_empty[port]})) begin
+      if ($isunknown(fields)) begin
         $display("FOUR-STATE FAIL %s: port %0d descriptor or status unknown", when, port);
         errors = errors + 1;
       end
