@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TMPDIR ?= /tmp
+
+PORT_SDC ?= $(CURDIR)/constraints/ifp_port.sdc
+TOP_SDC ?= $(CURDIR)/constraints/oita_ifp.sdc
+
+# The platform sets DONT_USE_CELLS after the design's configuration, so the list is given here.
+# DFFHQx4 has no scan twin, and SDF* stays usable so that the resizer can size scan flops.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  PORT_SDC=$(PORT_SDC) TOP_SDC=$(TOP_SDC)
+PORT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ifp_port/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/oita_ifp/config.mk
+
+PORT_WORK = $(CURDIR)/build/flow/ifp_port
+TOP_WORK = $(CURDIR)/build/flow/oita_ifp
+PORT_RESULTS = $(PORT_WORK)/results/asap7/ifp_port/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/base
+
+FLOORPLAN = openroad -python -exit $(CURDIR)/flow/floorplan.py
+CHECK_FLOORPLAN = openroad -python -exit $(CURDIR)/scripts/check_floorplan.py
+SETTINGS = flow/common.mk flow/ifp_port/config.mk flow/oita_ifp/config.mk
+FLOORPLAN_HOOKS = $(SETTINGS) $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl \
+  clock_cells.tcl pdn_port.tcl pdn_top.tcl)
+PLACE_HOOKS = $(addprefix flow/scripts/,pin_place.tcl global_connect.tcl)
+
+.PHONY: synth-ifp_port floorplan-ifp_port place-ifp_port abstract-ifp_port
+.PHONY: synth-oita_ifp floorplan-oita_ifp place-oita_ifp ci-flow FORCE
+
+FORCE:
+
+# partition
+# The flow decides whether synthesis is stale, and later stages follow the databases' dates.
+synth-ifp_port: $(PORT_RESULTS)/1_synth.odb
+
+$(PORT_RESULTS)/1_synth.odb: FORCE
+	mkdir -p $(PORT_WORK)
+	$(PORT) synth
+
+$(PORT_WORK)/floorplan/floorplan.mk: $(PORT_RESULTS)/1_synth.odb flow/floorplan.py
+	$(FLOORPLAN) --level ifp_port --db $< --out $(dir $@)
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_WORK)/floorplan/floorplan.mk $(FLOORPLAN_HOOKS) $(PORT_SDC)
+	$(PORT) do-floorplan
+
+floorplan-ifp_port: $(PORT_RESULTS)/2_floorplan.odb
+
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	$(PORT) do-place
+
+place-ifp_port: $(PORT_RESULTS)/3_place.odb
+	$(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_DB=3_place.odb
+	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $<
+
+# The timing views are written in one session a corner, because with both corners loaded the
+# fast view gets the slow clock-to-output.
+ABSTRACT = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place WRITE_VIEWS=1
+
+$(PORT_RESULTS)/ifp_port.lef: $(PORT_RESULTS)/3_place.odb flow/scripts/abstract.tcl $(PORT_SDC)
+	$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+
+abstract-ifp_port: $(PORT_RESULTS)/ifp_port.lef
+
+# top, with ifp_port as a black box in synthesis and its abstract from floorplan on
+synth-oita_ifp:
+	mkdir -p $(TOP_WORK)
+	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_RESULTS)/1_synth.odb: $(PORT_RESULTS)/ifp_port.lef FORCE
+	mkdir -p $(TOP_WORK)
+	$(TOP) synth
+
+$(TOP_WORK)/floorplan/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
+	$(FLOORPLAN) --level oita_ifp --db $< --out $(dir $@)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan/floorplan.mk $(FLOORPLAN_HOOKS) $(TOP_SDC)
+	$(TOP) do-floorplan
+
+floorplan-oita_ifp: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	$(TOP) do-place
+
+place-oita_ifp: $(TOP_RESULTS)/3_place.odb
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_DB=3_place.odb
+	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $<
+
+# continuous integration: the partition through global placement
+ci-flow: $(PORT_RESULTS)/2_floorplan.odb
+	$(PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_check \
+	  CHECK_DB=3_3_place_gp.odb
+	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $(PORT_RESULTS)/3_3_place_gp.odb
+
+# partition clock tree, routing and hand-off views
+.PHONY: cts-ifp_port route-ifp_port final-ifp_port views-ifp_port
+
+PORT_CTS_HOOKS = $(addprefix flow/scripts/,cts_port_setup.tcl cts_port_repair.tcl)
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_CTS_HOOKS)
+	$(PORT) do-cts
+
+cts-ifp_port: $(PORT_RESULTS)/4_cts.odb
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/4_cts.odb
+	$(PORT) do-route
+
+route-ifp_port: $(PORT_RESULTS)/5_route.odb
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
+	$(PORT) do-finish
+	$(PORT) do-gds
+
+final-ifp_port: $(PORT_RESULTS)/6_final.gds
+
+# The routed views replace those of the placed abstract, one session a corner.
+VIEWS = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=6_final WRITE_VIEWS=1
+
+$(PORT_RESULTS)/ifp_port_typ.lib: $(PORT_RESULTS)/6_final.gds flow/scripts/abstract.tcl $(PORT_SDC)
+	$(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
+	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+
+views-ifp_port: $(PORT_RESULTS)/ifp_port_typ.lib

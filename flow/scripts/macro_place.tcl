@@ -1,0 +1,1 @@
+source $::env(FLOORPLAN_DIR)/macros.tcl

@@ -1,0 +1,1 @@
+source $::env(FLOORPLAN_DIR)/pins.tcl
