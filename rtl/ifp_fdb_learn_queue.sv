@@ -1,0 +1,118 @@
+module ifp_fdb_learn_queue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic [3:0]       push,
+  input  logic [3:0][59:0] push_key,
+  input  logic [3:0][17:0] push_index,
+  output logic             available,
+  output logic [50:0]      head_tag,
+  output logic [17:0]      head_index,
+  output logic [1:0]       head_lane,
+  input  logic             take,
+  input  logic             commit,
+  input  logic             rewind,
+  input  logic             keep
+);
+
+  logic [50:0] entry_tag [8];
+  logic [17:0] entry_index [8];
+  logic [1:0] entry_lane [8];
+
+  // an entry is freed when its write is made, not when it is issued
+  logic [3:0] write_pointer;
+  logic [3:0] commit_pointer;
+  logic [3:0] issue_pointer;
+  logic [3:0] room;
+  logic [3:0] accept;
+  logic [3:0][2:0] ahead;
+  logic [3:0][2:0] slot;
+  logic [2:0] accepted;
+
+  // lanes in port order, the ones that do not fit are dropped
+  assign ahead[0] = 3'd0;
+  assign ahead[1] = 3'(push[0]);
+  assign ahead[2] = 3'(push[0]) + 3'(push[1]);
+  assign ahead[3] = 3'(push[0]) + 3'(push[1]) + 3'(push[2]);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign slot[lane] = write_pointer[2:0] + ahead[lane];
+    assign accept[lane] = push[lane] && ({1'b0, ahead[lane]} < room);
+  end
+
+  assign accepted = 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
+
+  // four pushes land in four consecutive entries, so each column of two entries takes at most one
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    logic [3:0] select;
+    logic row;
+    logic [50:0] tag;
+    logic [17:0] index;
+    logic [1:0] lane;
+
+    for (genvar source = 0; source < 4; source++) begin : g_source
+      assign select[source] = accept[source] && slot[source][1:0] == 2'(column);
+    end
+
+    assign row = |(select & {slot[3][2], slot[2][2], slot[1][2], slot[0][2]});
+    assign tag = ({51{select[0]}} & push_key[0][59:9]) | ({51{select[1]}} & push_key[1][59:9])
+               | ({51{select[2]}} & push_key[2][59:9]) | ({51{select[3]}} & push_key[3][59:9]);
+    assign index = ({18{select[0]}} & push_index[0]) | ({18{select[1]}} & push_index[1])
+                 | ({18{select[2]}} & push_index[2]) | ({18{select[3]}} & push_index[3]);
+    assign lane = {select[2] || select[3], select[1] || select[3]};
+
+    always_ff @(posedge clk) begin
+      if (select != 4'b0) begin
+        entry_tag[{row, 2'(column)}] <= tag;
+        entry_index[{row, 2'(column)}] <= index;
+        entry_lane[{row, 2'(column)}] <= lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_pointer <= 4'd0;
+      commit_pointer <= 4'd0;
+      issue_pointer <= 4'd0;
+      room <= 4'd8;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, accepted};
+      room <= commit ? room - {1'b0, accepted} + 4'd1 : room - {1'b0, accepted};
+      if (commit) begin
+        commit_pointer <= commit_pointer + 4'd1;
+      end
+      if (rewind) begin
+        issue_pointer <= commit_pointer + 4'(keep);
+      end else if (take) begin
+        issue_pointer <= issue_pointer + 4'd1;
+      end
+    end
+  end
+
+  assign available = issue_pointer != write_pointer;
+  assign head_tag = entry_tag[issue_pointer[2:0]];
+  assign head_index = entry_index[issue_pointer[2:0]];
+  assign head_lane = entry_lane[issue_pointer[2:0]];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_check
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!push[lane] || push_index[lane] == {ifp_pkg::fdb_index(push_key[lane], ifp_pkg::FDB_POLY_HALF1), ifp_pkg::fdb_index(push_key[lane], ifp_pkg::FDB_POLY_HALF0)})
+          else $error("fdb learn index does not match its key on lane %0d", lane);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && !available))
+        else $error("fdb learn taken from an empty queue");
+      assert (room == 4'd8 - (write_pointer - commit_pointer))
+        else $error("fdb learn queue room out of step");
+      assert (!(commit && commit_pointer == issue_pointer))
+        else $error("fdb learn written before it was issued");
+    end
+  end
+
+endmodule
