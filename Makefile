@@ -128,3 +128,21 @@ $(PORT_RESULTS)/ifp_port_typ.lib: $(PORT_RESULTS)/6_final.gds flow/scripts/abstr
 	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
 views-ifp_port: $(PORT_RESULTS)/ifp_port_typ.lib
+
+# model, bench and the project's own checks
+.PHONY: cases bench mux-pulse four-state ci
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/oita_ifp.toml --only lock,design,bench --out build/signoff/oita_ifp_bench
+
+mux-pulse:
+	checks/mux_pulse.sh
+
+four-state:
+	checks/four_state.sh
+
+ci:
+	checks/ci.sh

@@ -36,13 +36,13 @@ instantiated with no parameter override.
    * - top
      - ``oita_ifp``
      - 1
-     - 16,000 of its own
+     - 16,000 of its own (44,375 at the first synthesis)
      - clock muxes, arbiters, lookup engine, learning, aging, meters, gates,
        configuration, 12 SRAMs
    * - partition
      - ``ifp_port``
      - 4 (``u_port0`` to ``u_port3``)
-     - 21,000 each
+     - 12,000 each (corrected from 21,000)
      - receive FIFO, header capture, hashing, in-flight slots, delay line,
        egress, lookup bus registers
 
@@ -52,29 +52,43 @@ synthesis to the value whose partition cell count is nearest 21,000. If no value
 in range comes within 15%, the planned size in this document is corrected. The
 design is neither padded nor cut to reach a size.
 
+The first synthesis in the flow (slow corner, RVT, LVT and SLVT, scan-ready
+flops, each value of ``SLOTS`` in a run of its own) gave these counts.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 25 25 25 25
 
-   * - Figure
-     - Planned
-     - Measured at the first synthesis
    * - ``SLOTS``
-     - 4
-     - to be filled in
-   * - partition cells
-     - 21,000
-     - to be filled in
-   * - top cells of its own
-     - 16,000
-     - to be filled in
-   * - flops in a partition
-     -
-     - to be filled in
-   * - flops in the top
-     -
-     - to be filled in
+     - Partition cells
+     - Flops
+     - Against 21,000
+   * - 3
+     - 10,350
+     - 3,114
+     - -51%
+   * - 4
+     - 10,721
+     - 3,277
+     - -49%
+   * - 5
+     - 11,346
+     - 3,473
+     - -46%
+   * - 6
+     - 11,759
+     - 3,636
+     - -44%
 
+``SLOTS`` is therefore 6, the value nearest 21,000, and no value comes within
+15%. The planned partition size is corrected to 12,000 cells. The delay line
+(about 2,200 cells), the slots, the header with its hash trees and the FIFO make
+up most of it. The top's own logic came to 44,375 cells with 9,362 flops at its
+first synthesis, against 16,000 planned. The lookup engine with its request
+queues, the FDB maintenance engine, the meter unit and the eight gate engines
+account for it. The top is not cut to reach the planned figure, so its size
+stands as an open item against the requirements. The whole block is about
+92,000 cells, near the 100,000 of the requirements.
 
 Clocks and modes
 ================
@@ -613,12 +627,12 @@ would start near 62%. The SRAM areas are those of the kit's LEF views.
    * - top core, 41,642 / 0.53
      - 78,570
      - 250.7 x 313.4
-   * - partition outline from the first synthesis
-     - measured at the first synthesis
-     - to be filled in
-   * - top outline from the first synthesis
-     - measured at the first synthesis
-     - to be filled in
+   * - partition outline from the first synthesis (core)
+     - 3,359
+     - 51.8 x 64.8
+   * - top outline from the first synthesis (core)
+     - 72,118
+     - 240.2 x 300.2
 
 Latency budget
 --------------
@@ -699,8 +713,8 @@ A minimum frame holds its slot from its first word leaving the FIFO (cycle 0)
 until its last word leaves the east edge (cycle 47), 48 cycles. At one minimum
 frame every 16 cycles that needs three slots. A longer frame of n words holds its
 slot for n + 32 cycles and the next frame cannot start for n cycles, so three
-slots are enough for every frame of 64 bytes or more. ``SLOTS`` = 4 leaves one
-spare.
+slots are enough for every frame of 64 bytes or more. ``SLOTS`` = 6, set by
+the sizing rule, leaves three spare.
 
 Meter timestamp and sweep
 -------------------------

@@ -1,5 +1,5 @@
 module ifp_port #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 6
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
