@@ -34,7 +34,7 @@ module ifp_fdb_update (
                    : (count_half0 != 2'd2) ? {2'b00, occupied[0], !occupied[0]}
                    : 4'b0000;
 
-  // configuration with all four rows taken replaces the first non-static entry
+  // configuration with all four entries taken replaces the first non-static one
   assign replace_slot = {fixed[2:0] == 3'b111 && !fixed[3], fixed[1:0] == 2'b11 && !fixed[2], fixed[0] && !fixed[1], !fixed[0]};
   assign slot = (free_slot == 4'b0 && configure) ? replace_slot : free_slot;
 
