@@ -142,7 +142,10 @@ module oita_ifp
 
   always_ff @(posedge core_clk) begin
     top_reset_pipe <= {top_reset_pipe[0], core_reset_sync_n};
-    for (int port = 0; port < 4; port++) begin
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port_reset
+    always_ff @(posedge core_clk) begin
       port_reset_pipe[port] <= {port_reset_pipe[port][0], core_reset_sync_n};
     end
   end
