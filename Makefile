@@ -146,3 +146,26 @@ four-state:
 
 ci:
 	checks/ci.sh
+
+# top clock tree, routing and layout
+.PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp
+
+$(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl)
+
+TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC)
+	$(TOP) do-cts
+
+cts-oita_ifp: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP) do-route
+
+route-oita_ifp: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_RESULTS)/6_final.gds
+	$(TOP) do-finish
+	$(TOP) do-gds
+
+final-oita_ifp: $(TOP_RESULTS)/6_final.gds

@@ -86,6 +86,16 @@ set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$scan_en_free} {
+  # The scan pins only switch in shift, whose 10 ns period leaves them far
+  # more than one core_hi cycle. The flow bounds them at half the shift
+  # period instead, so that the scan_en tree of about 3,300 flops is built for
+  # slew and not for a func_25g path that never switches. Being set on the
+  # ports, the bounds also replace the crossing bounds below on the receive
+  # chain and the rx_clk loads of scan_en.
+  set_max_delay 5000 -from [get_ports {scan_in* scan_en}]
+  set_max_delay 5000 -to [get_ports scan_out*]
+}
 
 # receive reset
 # test_mode bypasses the reset synchronizers, so in shift rx_rst_n is a plain
@@ -108,6 +118,15 @@ if {$mode ne "scan_shift"} {
   # within one core_hi period, and hold does not apply.
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks rx_clk] -to [get_clocks core_clk]
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks core_clk] -to [get_clocks rx_clk]
-  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+  if {$scan_en_free} {
+    # The flow has no shift mode, in which these paths are timed for hold
+    # with rx_clk up to 40 ps either side of core_clk. It gives them that
+    # window plus the 8 ps hold uncertainty as a minimum delay instead, so
+    # that hold repair covers them.
+    set_min_delay 48 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    set_min_delay 48 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+  } else {
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+  }
 }
