@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slacks are at the slow corner in
+``func_25g`` unless a record says otherwise. The top's figures rest on the
+typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 10 10 10 10 10 16
+
+   * - Run
+     - Level, stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 1
+     - both, synthesis
+     - de967da
+     -
+     -
+     -
+     -
+     -
+     - 11,759 cells (SLOTS = 6), top 44,375 cells
+   * - 2
+     - ifp_port, placement
+     - de967da
+     - +57.8
+     - 0
+     - not repaired
+     -
+     -
+     - 10,972 cells, 57.6% start
+   * - 3
+     - oita_ifp, placement
+     - de967da
+     - -161.7
+     - -7,966
+     - not repaired
+     -
+     -
+     - 46,602 cells, 53.1% start
+   * - 4
+     - ifp_port, global placement (CI checks)
+     - de967da
+     -
+     -
+     -
+     -
+     -
+     - 1,742 supply pins unconnected, then 0
+
+Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
+``03_top_placement.rst``, ``04_supply_check.rst``.
