@@ -62,3 +62,20 @@ reason = "flops are swapped to scan flops and stitched by location after synthes
 
 [power]
 workload = "test=workload"
+
+# SRAM models for the top-level bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
