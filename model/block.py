@@ -1,4 +1,5 @@
 import heapq
+import math
 
 from frames import CONFIG_ETHERTYPE, MIN_FRAME_BYTES, TABLE_CLEAR, TABLE_FDB, TABLE_GATE_LIST, TABLE_GLOBAL
 from frames import TABLE_METER_PARAMETERS, TABLE_METER_STATE, TABLE_PORT_REGISTER, TABLE_SF, TABLE_VLAN, is_group
@@ -17,9 +18,11 @@ REASON_LATE = 7
 DESCRIPTOR_ALL = (1 << 33) - 1
 DESCRIPTOR_DROP_FIELDS = (1 << 20) - 1
 HANDLE_FIELD = 0x1FF << 21
+REASON_FIELD = 7 << 17
 STATUS_ALL = 0x1F
 
 CLEAR_CYCLES = 2048
+REQUEST_SPACING = 8
 
 
 def descriptor(vector, drop, reason, hit, handle, priority):
@@ -38,7 +41,7 @@ def frame_windows(frame):
     words = frame.rx_word_count()
 
     # the bench drives a word on a falling receive edge, up to a period after the frame's start time
-    fifo = (rx / 2 + 2 * core, 3 * rx + (6 + getattr(frame, "queued", 0)) * core)
+    fifo = (rx / 2 + 2 * core, 3 * rx + (6 + frame.queued) * core)
     first = (start + fifo[0], start + fifo[1])
     last = (start + (words - 1) * rx + fifo[0] + core, start + (words - 1) * rx + fifo[1] + core)
     word3 = (start + rx + fifo[0] + core, start + rx + fifo[1] + core)
@@ -54,6 +57,66 @@ def frame_windows(frame):
         "clear": (CLEAR_CYCLES * core, (CLEAR_CYCLES + 120) * core),
         "done": last[1] + 36 * core,
     }
+
+
+def request_verdict(earlier, later, resets):
+    """whether a request for a later frame of a port would come too soon after one for an earlier frame:
+    "spaced", "refused", or None when the phase of the clocks decides"""
+    for kind, _, asserted, released in resets:
+        if kind == "core" and earlier.start < asserted and later.start >= released:
+            return "spaced"
+    core = later.core_period
+    rx = later.rx_period
+    distance = later.start - earlier.start
+    same_clocks = earlier.rx_period == rx and earlier.core_period == core
+    if not same_clocks or (earlier.anchor is not later.anchor and (earlier.queued or later.queued)):
+        first_early = frame_windows(earlier)["first"]
+        first_late = frame_windows(later)["first"]
+        low = (first_late[0] + rx - first_early[1] - earlier.rx_period) / core
+        high = (first_late[1] + rx - first_early[0] - earlier.rx_period) / core
+        if low >= REQUEST_SPACING:
+            return "spaced"
+        if high < REQUEST_SPACING - 1:
+            return "refused"
+        return None
+
+    # both start on a falling receive edge in [start, start + rx), and a word leaves the fifo on the
+    # first core edge after its write, or later by the cycles a frame may queue behind another, so the
+    # two word 3 exits are k receive periods apart within a core cycle and the queueing
+    if earlier.anchor is later.anchor:
+        low_words = high_words = later.offset - earlier.offset
+    else:
+        low_words = math.floor(distance / rx - 1) + 1
+        high_words = math.ceil(distance / rx + 1) - 1
+    low = low_words * rx / core - 1 - earlier.queued
+    high = high_words * rx / core + 1 + later.queued
+    if low >= REQUEST_SPACING - 0.8:
+        return "spaced"
+    if high <= REQUEST_SPACING - 0.2:
+        return "refused"
+    return None
+
+
+def assign_requests(frames, resets):
+    """marks the frames of one port whose start-of-frame request is sent, refused for spacing, or unknown"""
+    latest = []
+    certain = False
+    for frame in frames:
+        if frame.length <= 12:
+            frame.request = "none"
+            continue
+        verdicts = {request_verdict(earlier, frame, resets) for earlier in latest}
+        if not certain:
+            verdicts.add("spaced")
+        if verdicts == {"refused"}:
+            frame.request = "refused"
+            continue
+        frame.request = "sent" if verdicts == {"spaced"} else None
+        if frame.request == "sent" and frame.fate == "must":
+            latest = [frame]
+            certain = True
+        else:
+            latest.append(frame)
 
 
 class Variant:
@@ -186,6 +249,13 @@ class Block:
         vid = frame.w3 & 0xFFF if tagged else self.pvid[port]
         pcp = (frame.w3 >> 13) & 7 if tagged else 0
         config = port == 0 and frame.length >= 14 and frame.ethertype() == CONFIG_ETHERTYPE
+
+        if frame.request == "refused":
+            if config:
+                self.note(frame, "configuration frame refused its request")
+            frame.model["descriptor"] = descriptor(0, 1, REASON_NO_SLOT, 0, 0, 0)
+            frame.model["status"] = status_word(GREEN, 0, int(frame.error), int(frame.length < MIN_FRAME_BYTES))
+            return
 
         handle, entry = self.streams.lookup(sf_key(frame.da, vid, pcp))
         gate_open, ipv = True, None

@@ -56,6 +56,10 @@ class Frame:
         self.core_period = None
         self.fate = "must"
         self.cut_by_core_reset = False
+        self.queued = 0
+        self.anchor = self
+        self.offset = 0
+        self.request = None
         self.group = 0
         self.latency = True
         self.figure = False

@@ -6,8 +6,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from block import frame_windows
-from frames import BROADCAST, CONFIG_ETHERTYPE
+from block import DESCRIPTOR_DROP_FIELDS, REASON_FIELD, assign_requests, frame_windows
+from frames import BROADCAST, CONFIG_ETHERTYPE, TABLE_GATE_LIST
 from hashing import FDB_POLY, FDB_UPPER_BITS, crc, fdb_indexes, fdb_key, sf_handles, sf_key
 from schedule import FLAG_FIGURE, RX_PERIOD, GenerationError, Run
 from tables import Fdb, gate_entry, meter_parameters, meter_state, stream_word
@@ -203,6 +203,19 @@ def contention():
         key = sf_key(da, 1, 0)
         last = run.stream(sf_handles(key)[2], stream_word(key, max_size=500))
         limited[port] = da
+
+    # a meter that passes four minimum frames green, on a destination of each port; port 0's is meter 0,
+    # the number every frame without a meter carries
+    metered = {}
+    for port in range(4):
+        da = run.mac()
+        key = sf_key(da, 1, 0)
+        if sf_handles(key)[0] in [sf_handles(sf_key(other, 1, 0))[0] for other in metered.values()]:
+            raise GenerationError("contention: two metered streams share a row")
+        meter = 20 + port if port else 0
+        run.meter(meter, meter_parameters(0, 300, 0, 0), meter_state(0, 300 << 8, 0))
+        last = run.stream(sf_handles(key)[0], stream_word(key, meter=meter))
+        metered[port] = da
     run.settle(last)
     run.learn_stations({port: known[port] + banked[port] for port in range(4)})
 
@@ -232,8 +245,81 @@ def contention():
                 frame = run.frame(70, known[port][1], sa)
             frame.note = kind
             run.send(port, frame, gap=1)
+
+    # back-to-back runts at 25G, where a frame that starts two receive words (six core cycles) after
+    # one that made a request is refused its own; s sent, r refused, - too short to ask; one chain
+    # takes a slot every three cycles for 35, more than there are slots, and the last ones put a
+    # frame that asks in each slot with a short frame behind it
+    chains = (((14, 14), "sr"), ((16, 64), "sr"), ((13, 9, 15), "s-s"), ((14, 14, 14), "srs"),
+              ((20, 14, 14), "ssr"), ((31, 13), "ss"), ((8, 14, 30), "-sr"), ((12, 16, 24), "-sr"),
+              ((16, 8, 16), "s-s"), ((24, 17, 21), "sss"), ((15, 16), "sr"), ((8,) * 16, "-" * 16))
+    chains += tuple(((8,) * shorts + (16, 8), "-" * shorts + "s-") for shorts in range(6))
+    unlearned = {}
+    expected = {}
+    run.align(extra=100.0)
+    for port in range(4):
+        for lengths, outcome in chains:
+            for number, length in enumerate(lengths):
+                da = run.rng.choice(known[(port + 1 + run.rng.randrange(3)) % 4][2:])
+                if length == 64:
+                    unlearned[port] = run.mac()
+                    frame = run.frame(64, metered[port], unlearned[port])
+                else:
+                    frame = run.frame(length, da, known[port][0])
+                frame.note = "runt chain %s" % (lengths,)
+                run.send(port, frame, gap=20 if number == len(lengths) - 1 else 0, chain=number > 0)
+                expected[frame] = {"s": "sent", "r": "refused", "-": "none"}[outcome[number]]
+    for port in range(4):
+        assign_requests(run.ports[port], run.resets)
+    for frame, request in expected.items():
+        if frame.request != request:
+            raise GenerationError("contention: %s frame %d of port %d is %s, not %s" % (
+                frame.note, frame.index, frame.port, frame.request, request))
+
+    # new stations learned from every slot, and not metered
+    slotted = {port: [] for port in range(4)}
+    for port in range(4):
+        for shorts in range(6):
+            for number in range(shorts):
+                run.send(port, run.frame(8, known[(port + 1) % 4][0], known[port][1]), gap=0, chain=number > 0)
+            slotted[port].append(run.mac())
+            run.send(port, run.frame(64, known[(port + 1) % 4][0], slotted[port][-1]), gap=20, chain=shorts > 0)
+    run.idle_until(run.now() + 300.0)
+    for port in range(4):
+        for mac in slotted[(port + 2) % 4]:
+            run.send(port, run.frame(64, mac, known[port][0]))
+
+    # the refused minimum frame was neither metered nor learned; metered frames behind up to three
+    # frames too short to ask for a lookup take every slot in turn
+    for port in range(4):
+        for shorts in range(4):
+            for number in range(shorts):
+                run.send(port, run.frame(8, metered[port], known[port][1]), gap=0, chain=number > 0)
+            run.send(port, run.frame(64, metered[port], known[port][1]), gap=20, chain=shorts > 0)
+        run.send(port, run.frame(64, metered[port], known[port][1]))
+        run.send(port, run.frame(64, unlearned[(port + 1) % 4], known[port][1]))
+
     one_bank_rounds(run, known, banked, 12)
     one_bank_rounds(run, known, banked, 4, length=200)
+
+    # new sources in pairs of back-to-back frames from MACs as fast as the fifo's reader, so that the
+    # second frame's header has passed before the first frame's response arrives
+    run.set_rx_period((1.600, 1.601, 1.599, 1.602))
+    sources = {port: [] for port in range(4)}
+    for number in range(6):
+        run.align(extra=60.0)
+        for port in range(4):
+            for second in (False, True):
+                sources[port].append(run.mac())
+                frame = run.frame(64, known[(port + 1 + number) % 4][2], sources[port][-1])
+                frame.latency = False
+                frame.queued = 4 if second else 0
+                run.send(port, frame, gap=0, chain=second)
+    run.set_rx_period(RX_PERIOD["25g"])
+    run.idle_until(run.now() + 300.0)
+    for port in range(4):
+        for mac in sources[(port + 1) % 4]:
+            run.send(port, run.frame(64, mac, known[port][0]))
     return run
 
 
@@ -279,6 +365,22 @@ def reset_core():
                 run.send(port, run.frame(64, mac, known[port][1], vid=50))
     for port in range(4):
         traffic(run, port, known, 8, longest=400)
+
+    # a second reset while every port outruns the core, so that it finds the delay lines full
+    run.set_rx_period((1.200, 1.201, 1.199, 1.202))
+    start = run.align()
+    for port in range(4):
+        for number in range(16):
+            frame = run.frame(64, known[(port + 1) % 4][number % 5], known[port][number % 5])
+            frame.fate = "may_any"
+            frame.latency = False
+            frame.queued = 20
+            run.send(port, frame, gap=0)
+    run.core_reset(start + 120.0)
+    run.set_rx_period(RX_PERIOD["25g"])
+    run.settle(run.forwarding(True))
+    for port in range(4):
+        traffic(run, port, known, 6, longest=300)
     return run
 
 
@@ -595,27 +697,47 @@ def meter_gate():
         return (tod - tod_start) % TOD_WRAP
 
     # destinations are static, so no result depends on learning
-    single, shared, coupled, unmetered, gated, closed, plain = [run.mac() for _ in range(7)]
-    for mac, port in ((single, 6), (shared, 7), (coupled, 6), (unmetered, 5), (gated, 6), (closed, 6), (plain, 7)):
+    single, shared, coupled, unmetered, gated, closed, plain, paced = [run.mac() for _ in range(8)]
+    for mac, port in ((single, 6), (shared, 7), (coupled, 6), (unmetered, 5), (gated, 6), (closed, 6), (plain, 7),
+                      (paced, 5)):
         run.fdb_entry(fdb_key(1, mac), port)
 
     run.meter(200, meter_parameters(0, 1000, 0, 500), meter_state(0, 1000 << 8, 500 << 8))
     run.meter(201, meter_parameters(0, 2000, 0, 1000), meter_state(0, 2000 << 8, 1000 << 8))
     run.meter(203, meter_parameters(0x1000, 100, 0x1000, 100, enable=False), 0)
+
+    # fractions of a byte: 0.75 short of a frame in the committed bucket; and a frame that leaves 1/16
+    # byte committed, so that the next, after the committed size is cut to 0, overflows into an excess
+    # bucket 1/16 byte short of a frame
+    fractions = [(run.mac(), 120, meter_parameters(0, 200, 0, 0), meter_state(0, (100 << 8) - 0x40, 0)),
+                 (run.mac(), 121, meter_parameters(0, 300, 0, 300, coupling=True),
+                  meter_state(0, (100 << 8) + 0x10, (100 << 8) - 0x10)),
+                 (run.mac(), 122, meter_parameters(0, 200, 0, 0), meter_state(0, 100 << 8, 0))]
+    for _, meter, parameters, state in fractions:
+        run.meter(meter, parameters, state)
+
     streams = ((single, 0, 200, None), (shared, 0, 201, None), (coupled, 0, 202, None),
-               (unmetered, 0, 203, None), (gated, 3, None, 2), (closed, 3, None, 4), (plain, 5, None, 5))
+               (unmetered, 0, 203, None), (gated, 3, None, 2), (closed, 3, None, 4), (plain, 5, None, 5),
+               (paced, 2, None, 7))
+    streams += tuple((da, 0, meter, None) for da, meter, _, _ in fractions)
+    handles = [sf_handles(sf_key(da, 1, pcp))[1] for da, pcp, _, _ in streams]
+    if len(set(handles)) != len(handles):
+        raise GenerationError("meter_gate: two streams share a row")
     for da, pcp, meter, gate in streams:
         key = sf_key(da, 1, pcp)
         run.stream(sf_handles(key)[1], stream_word(key, meter=meter, gate=gate))
 
-    # gate 2 cycles across the wrap, gate 4 stays shut, gate 5 is left disabled
+    # gate 2 cycles across the wrap, gate 4 stays shut, gate 5 is left disabled, gate 7 has two entries
     run.gate_list(2, [gate_entry(True, 1000, ipv=5), gate_entry(False, 600), gate_entry(True, 800)])
     run.gate_list(4, [gate_entry(False, 5000)])
     run.gate_list(5, [gate_entry(False, 5000)])
+    run.gate_list(7, [gate_entry(False, 700), gate_entry(True, 900, ipv=6)])
     base = TOD_WRAP - 1000
     run.global_register(0x0012, base)
     run.global_register(0x0014, TOD_WRAP - 3000)
+    run.global_register(0x0017, TOD_WRAP - 2000)
     run.global_register(0x000A, 0x20 | 2)
+    run.global_register(0x000F, 0x20 | 1)
     run.settle(run.global_register(0x000C, 0x20 | 0))
 
     # one stream, one port: ten green, five yellow, five red
@@ -624,6 +746,11 @@ def meter_gate():
         run.send(1, run.frame(100, single, anchors[1][0]), gap=0)
     for _ in range(6):
         run.send(3, run.frame(300, unmetered, anchors[3][0]), gap=0)
+    for da, _, _, _ in fractions:
+        last = run.send(2, run.frame(100, da, anchors[2][0]), gap=0)
+    run.settle(last)
+    run.settle(run.configure(2, 121, meter_parameters(0, 0, 0, 300, coupling=True)))
+    run.send(2, run.frame(100, fractions[1][0], anchors[2][0]))
 
     # one stream from four ports at once, counted as a group
     start = run.align(extra=200.0)
@@ -639,16 +766,20 @@ def meter_gate():
     timestamp = ((tod_start + int(run.apply_time())) >> 6) & 0xFFFF
     run.configure(3, 202, meter_state(timestamp, 400 << 8, 0))
 
-    # gate states at times well inside each entry
+    # gate states at times well inside each entry, gate 7 on port 2
     burst = sim_time(TOD_WRAP - 2600) + 2000.0
     checks = [TOD_WRAP - 1500, TOD_WRAP - 500, 300, 900, 1800, 2900, 3700]
-    for tod in checks:
+    paced_checks = [TOD_WRAP - 1700, TOD_WRAP - 850, TOD_WRAP - 50, 750, 1550, 2350, 3150, 3950]
+    for tod in sorted(checks + paced_checks, key=lambda value: sim_time(value)):
         when = sim_time(tod)
         if burst is not None and when > burst:
             run.idle_until(burst, [2])
             for _ in range(6):
                 run.send(2, run.frame(200, coupled, anchors[2][0]), gap=0)
             burst = None
+        if tod in paced_checks:
+            run.send(2, run.frame(90, paced, anchors[2][1], vid=1, pcp=2), at=when)
+            continue
         for port in (1, 3):
             run.send(port, run.frame(90, gated, anchors[port][0], vid=1, pcp=3), at=when - 20.0)
         run.send(0, run.frame(90, closed, anchors[0][0], vid=1, pcp=3), at=when)
@@ -658,6 +789,18 @@ def meter_gate():
             for port in range(4):
                 run.send(port, run.frame(120, gated, anchors[port][1], vid=1, pcp=3), at=start, gap=0)
                 run.send(port, run.frame(120, gated, anchors[port][1], vid=1, pcp=3), gap=0)
+
+    # a list write gets through while four gates with 1 ns entries fetch without pause
+    for gate in (0, 1, 3, 6):
+        run.gate_list(gate, [gate_entry(True, 1), gate_entry(False, 1)])
+    for gate in (0, 1, 3, 6):
+        run.global_register(0x0008 + gate, 0x20 | 1)
+    run.settle(run.configure(TABLE_GATE_LIST, (7 << 5) | 1, gate_entry(True, 900, ipv=3)))
+    paced_base = TOD_WRAP - 2000
+    cycles_done = (tod_start + int(run.now()) - paced_base) % TOD_WRAP // 1600
+    for offset in (1150, 1950, 2750):
+        tod = paced_base + 1600 * (cycles_done + 1) + offset
+        run.send(2, run.frame(90, paced, anchors[2][1], vid=1, pcp=2), at=sim_time(tod))
     return run
 
 
@@ -708,6 +851,44 @@ def config():
     for port in (1, 2, 3):
         run.send(port, run.frame(72, known[(port + 1) % 4][0], known[port][0]))
 
+    # a new station is learned only while its port and the port's learning are both enabled, from
+    # whichever slot its frame takes
+    newcomers = []
+    for value in (0x1, 0x2, 0x3):
+        run.settle(run.port_register(3, 1, value))
+        for shorts in range(6):
+            for number in range(shorts):
+                frame = run.send(3, run.frame(8, known[0][0], known[3][0]), gap=0, chain=number > 0)
+                # the specification gives a short frame reason 0 and a disabled port reason 1
+                if not value & 1:
+                    frame.descriptor_mask = DESCRIPTOR_DROP_FIELDS & ~REASON_FIELD
+            newcomers.append(run.mac())
+            last = run.send(3, run.frame(64, known[0][0], newcomers[-1]), gap=20, chain=shorts > 0)
+        run.settle(last)
+    for mac in newcomers:
+        run.send(1, run.frame(64, mac, known[1][0]))
+    run.quiesce()
+
+    # an untagged frame looks up a station in the second half of the table under a PVID other than 1,
+    # chosen so that its hash terms are 0 wherever those of VID 1 are 1
+    pvid = next(vid for vid in range(2, 4095) if fdb_indexes(fdb_key(vid, 0))[1] & fdb_indexes(fdb_key(1, 0))[1] == 0
+                and fdb_indexes(fdb_key(vid, 0))[1] != 0)
+    run.settle(run.vlan(pvid, 0x000E))
+    far_half = run.mac()
+    blocker = station_with_rows(run, pvid, index0=fdb_indexes(fdb_key(pvid, far_half))[0])
+    for mac in (blocker, far_half):
+        run.settle(run.send(2, run.frame(64, BROADCAST, mac, vid=pvid)))
+    check = Fdb()
+    check.learn(fdb_key(pvid, blocker), 2)
+    check.learn(fdb_key(pvid, far_half), 2)
+    if [half for half, _, _, _ in check.matches(fdb_key(pvid, far_half))] != [1]:
+        raise GenerationError("config: the station does not go to the second half")
+    run.settle(run.port_register(1, 0, pvid))
+    run.send(1, run.frame(64, far_half, known[1][0]))
+    run.send(1, run.frame(64, blocker, known[1][0]))
+    run.quiesce()
+    run.settle(run.port_register(1, 0, 1))
+
     # forwarding off and on
     run.settle(run.forwarding(False))
     for port in range(4):
@@ -746,6 +927,25 @@ def config():
     for port in range(4):
         run.send(port, run.frame(80, known[(port + 1) % 4][0], known[port][0], vid=7))
         run.send(port, run.frame(80, known[(port + 1) % 4][0], known[port][0]))
+
+    # static entries written while three ports look up other stations in the same two banks
+    targets = bank_stations(run, 12, 0, 0)
+    others_in_bank = bank_stations(run, 6, 0, 0)
+    run.align(extra=100.0)
+    for number, mac in enumerate(targets):
+        # up to five frames too short to look up ahead of a command put its frame in every slot, once
+        # the command before has left
+        run.idle_until(run.cursor[0] + 30.0, [0])
+        for short in range(number % 6):
+            run.send(0, run.frame(8, BROADCAST, known[0][0]), gap=0, chain=short > 0)
+        last = run.fdb_entry(fdb_key(1, mac), 4 + number % 4, chain=number % 6 > 0)
+    for port in (1, 2, 3):
+        while run.cursor[port] < run.cursor[0]:
+            run.send(port, run.frame(31, run.rng.choice(others_in_bank), known[port][0]), gap=1)
+    run.settle(last)
+    for number, mac in enumerate(targets):
+        port = 1 + number % 3
+        run.send(port, run.frame(64, mac, known[port][1]))
     return run
 
 

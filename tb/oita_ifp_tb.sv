@@ -5,9 +5,13 @@ module oita_ifp_tb;
   localparam int MAX_FRAMES = 2048;
   localparam int MAX_EVENTS = 64;
   localparam int MAX_WORDS = 4100;
-  localparam int HISTORY = 8;
+  localparam int HISTORY = 16;
   localparam real LATENCY_SPREAD_LIMIT = 4.0;
   localparam real FIGURE_LIMIT = 16.0;
+  localparam int SLOTS = 6;
+  localparam int REQUEST_SPACING = 8;
+  localparam logic [19:0] REFUSED_DESC = {3'd2, 1'b1, 16'h0000};
+  localparam logic [19:0] SHORT_DESC = {3'd0, 1'b1, 16'h0000};
 
   localparam int FATE_MUST = 0;
   localparam int FATE_MAY_WHOLE = 1;
@@ -38,7 +42,9 @@ module oita_ifp_tb;
     logic [7:0] group;
     logic figure;
     logic latency;
-    logic [3:0] unused_flags;
+    logic [1:0] unused_flags;
+    logic request_known;
+    logic request_refused;
     logic [287:0] header;
     logic [15:0] seed;
     logic [32:0] descriptor;
@@ -216,6 +222,9 @@ module oita_ifp_tb;
   int colour_count [16][3];
   int tally [4][3];
   int refusals [4];
+  int spacing_refusals [4];
+  real request_time [4];
+  bit out_close [4];
   longint cycles = 0;
 
   function automatic frame_record_t record_of(int port, int index);
@@ -400,6 +409,7 @@ module oita_ifp_tb;
           if (!value[0]) begin
             for (int p = 0; p < 4; p++) begin
               out_reset[p] = 1'b1;
+              request_time[p] = -1.0e9;
             end
           end
         end
@@ -542,12 +552,16 @@ module oita_ifp_tb;
       out_empty[p] = tx_empty[p];
       out_open[p] = 1'b0;
       finish_frame(p, 1'b1);
+      if (out_count[p] >= 4 && out_desc[p][19:0] != REFUSED_DESC && out_desc[p][19:0] != SHORT_DESC) begin
+        request_time[p] = out_time[p][3];
+      end
     end else if (tx_status[p] != '0) begin
       fail($sformatf("port %0d: status %h away from an end of frame", p, tx_status[p]));
     end
   endtask
 
-  // a frame may be refused a slot once SLOTS frames (at least three) are in flight
+  // a frame may be refused a slot once SLOTS frames are in flight, counting those that ended up to
+  // two cycles before it
   function automatic int frames_in_flight(int p);
     real first_out;
     int busy;
@@ -561,21 +575,54 @@ module oita_ifp_tb;
     return busy;
   endfunction
 
-  function automatic bit descriptor_matches(int p, frame_record_t record, output bit refused);
-    logic [32:0] expected;
-    logic [32:0] mask;
-    expected = record.descriptor;
-    mask = record.descriptor_mask;
+  // core cycles from the last request's word 3 to this frame's, both seen at the east edge
+  function automatic real request_gap(int p);
+    real period;
+    period = out_select[p] ? core_lo_period : core_hi_period;
+    return (out_time[p][3] - request_time[p]) / period;
+  endfunction
+
+  // a frame whose request would follow the last one too closely is refused, and reason 2 is accepted
+  // for no other frame unless its slots may all have been busy
+  function automatic bit descriptor_matches(int p, frame_record_t record, output bit refused, output string why);
+    bit refusal;
     refused = 1'b0;
-    if (((out_desc[p] ^ expected) & mask) == '0) begin
-      return 1'b1;
-    end
-    if (out_desc[p][19:0] == {3'd2, 1'b1, 16'h0000} && frames_in_flight(p) >= 3) begin
+    why = "";
+    refusal = out_desc[p][19:0] == REFUSED_DESC;
+    if (out_close[p]) begin
+      if (!refusal) begin
+        why = $sformatf("descriptor %h, but word 3 came %0.0f cycles after the last request", out_desc[p], request_gap(p));
+        return 1'b0;
+      end
+      if (record.request_known && !record.request_refused) begin
+        why = $sformatf("refused with word 3 %0.0f cycles after the last request, where the model has it spaced",
+                        request_gap(p));
+        return 1'b0;
+      end
       refused = 1'b1;
-      refusals[p]++;
-      $display("port %0d: frame %0d refused a slot with %0d frames in flight", p, expect_index[p], frames_in_flight(p));
+      spacing_refusals[p]++;
       return 1'b1;
     end
+    if (record.request_known && record.request_refused) begin
+      why = $sformatf("descriptor %h with word 3 %0.0f cycles after the last request, where the model refuses it",
+                      out_desc[p], request_gap(p));
+      return 1'b0;
+    end
+    if (refusal) begin
+      if (frames_in_flight(p) >= SLOTS) begin
+        refused = 1'b1;
+        refusals[p]++;
+        $display("port %0d: frame %0d refused a slot with %0d frames in flight", p, expect_index[p], frames_in_flight(p));
+        return 1'b1;
+      end
+      why = $sformatf("refused with %0d frames in flight and word 3 %0.0f cycles after the last request",
+                      frames_in_flight(p), request_gap(p));
+      return 1'b0;
+    end
+    if (((out_desc[p] ^ record.descriptor) & record.descriptor_mask) == '0) begin
+      return 1'b1;
+    end
+    why = $sformatf("descriptor %h, expected %h under mask %h", out_desc[p], record.descriptor, record.descriptor_mask);
     return 1'b0;
   endfunction
 
@@ -629,8 +676,7 @@ module oita_ifp_tb;
           why = $sformatf("tx_empty %0d, expected %0d", out_empty[p], 4 * words - length);
           return JUDGED_NO;
         end
-        if (!descriptor_matches(p, record, refused)) begin
-          why = $sformatf("descriptor %h, expected %h under mask %h", out_desc[p], record.descriptor, record.descriptor_mask);
+        if (!descriptor_matches(p, record, refused, why)) begin
           return JUDGED_NO;
         end
         if (!status_matches(p, record, refused)) begin
@@ -658,10 +704,16 @@ module oita_ifp_tb;
       end
       return JUDGED_NO;
     end
-    short_descriptor = out_desc[p][19:0] == {3'd0, 1'b1, 16'h0000};
+    // word 3 of a frame cut after four words may be the errored word that ends it, which makes no request
+    short_descriptor = out_desc[p][19:0] == SHORT_DESC;
     if (record.descriptor_mask != '0) begin
-      if ((count <= 3 && !short_descriptor) || (prefix >= 4 && !descriptor_matches(p, record, refused))) begin
+      if (count <= 3 && !short_descriptor) begin
         why = $sformatf("cut after %0d words with descriptor %h, expected %h", count, out_desc[p], record.descriptor);
+        return JUDGED_NO;
+      end
+      if (!(count == 4 && short_descriptor) && (prefix >= 4 || out_close[p])
+          && !descriptor_matches(p, record, refused, why)) begin
+        why = $sformatf("cut after %0d words: %s", count, why);
         return JUDGED_NO;
       end
     end
@@ -681,6 +733,7 @@ module oita_ifp_tb;
     int fate;
     first_why = "";
     first_index = expect_index[p];
+    out_close[p] = out_count[p] >= 4 && request_gap(p) < real'(REQUEST_SPACING) - 0.5;
     forever begin
       if (expect_index[p] >= mac_next[p]) begin
         fail($sformatf("port %0d: a frame of %0d words (first word %h) matches no frame sent; frame %0d: %s",
@@ -734,7 +787,7 @@ module oita_ifp_tb;
 
     tally[p][verdict]++;
     history_last[p][history_position[p]] = out_time[p][out_count[p] - 1];
-    history_slot[p][history_position[p]] = !(out_desc[p][16] && out_desc[p][19:17] == 3'd2);
+    history_slot[p][history_position[p]] = out_desc[p][19:0] != REFUSED_DESC || out_close[p];
     history_position[p] = (history_position[p] + 1) % HISTORY;
 
     if (verdict == JUDGED_WHOLE && fate_of(record) == FATE_MUST && record.latency) begin
@@ -845,8 +898,9 @@ module oita_ifp_tb;
       end
     end
     for (int p = 0; p < 4; p++) begin
-      $display("port %0d: %0d frames whole, %0d cut, %0d dropped, %0d refused a slot", p, tally[p][JUDGED_WHOLE],
-               tally[p][JUDGED_CUT], tally[p][JUDGED_NO] + frame_count[p] - expect_index[p], refusals[p]);
+      $display("port %0d: %0d frames whole, %0d cut, %0d dropped, %0d refused a slot, %0d refused a request", p,
+               tally[p][JUDGED_WHOLE], tally[p][JUDGED_CUT], tally[p][JUDGED_NO] + frame_count[p] - expect_index[p],
+               refusals[p], spacing_refusals[p]);
     end
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE latency_spread_cycles %0.2f", spread);
@@ -920,6 +974,9 @@ module oita_ifp_tb;
       history_position[p] = 0;
       figure_count[p] = 0;
       refusals[p] = 0;
+      spacing_refusals[p] = 0;
+      request_time[p] = -1.0e9;
+      out_close[p] = 1'b0;
       for (int v = 0; v < 3; v++) begin
         tally[p][v] = 0;
       end
