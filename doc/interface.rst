@@ -289,7 +289,8 @@ Status
 
 A frame under 64 bytes is a runt. It gets discard, no end-of-frame request, no
 learning and no metering. A frame that ends before its word 3 has left the FIFO
-sends no lookup request, and its descriptor has drop 1, reason 0 and vector 0.
+sends no lookup request, and its descriptor has drop 1, reason 0 and vector 0,
+or reason 1 when its port is disabled, since the port's own reasons come first.
 
 
 Resets at the ports
