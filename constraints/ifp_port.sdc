@@ -77,15 +77,22 @@ set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $bus_outputs
 set_output_delay {*}$core_outside -min 0 $bus_outputs
 
 # south, scan chains
+# Chain 0 is the receive chain, so its pins are timed on rx_clk. On
+# core_clk they would fall under the crossing bounds below in both rates.
 # the flow times a free scan_en like the chain inputs
-set scan_inputs [get_ports scan_in*]
+set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 if {$scan_en_free} {
-  set scan_inputs [get_ports {scan_in* scan_en}]
+  set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_en}]
 }
 set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 if {$scan_en_free} {
   # The scan pins only switch in shift, whose 10 ns period leaves them far
   # more than one core_hi cycle. The flow bounds them at half the shift
