@@ -783,10 +783,19 @@ Aging
    Rows are visited in the order 0 to 1,023 ({bank, row}), one each time ``tod``
    passes the next visit time, which advances by the aging step. The first visit
    comes one step after a non-zero step is written to a stopped scanner, and the
-   row it starts from is not specified. A visit adds 1
-   to the age of every valid, non-static entry, and removes an entry whose age is
-   already 3. An idle station is therefore removed between 3 x 1,024 and
-   4 x 1,024 steps after it was last learned.
+   row it starts from is not specified. A visit adds 1 to the age of every
+   valid, non-static entry, and removes an entry whose age is already 3.
+
+   A visit is never made before its time. With the bank being swept otherwise
+   idle, it is written within 16 core cycles after ``tod`` passes its time, for
+   any step of 2 core cycles or more. An idle station is then removed between
+   3 x 1,024 and 4 x 1,024 steps after it was last learned. Lookups, learning
+   and configuration go ahead of aging, and a shorter step or a busy bank makes
+   the visits late. They are made in order, none is skipped, and they catch up
+   when the load allows, so aging runs slower than programmed. The removal
+   window then runs from 3 x 1,024 steps after the learn, less the lateness of
+   the visits at that time, to 4 x 1,024 steps after it, plus the lateness of
+   the visit that removes the station.
 
 Clear
    Writes zero to every row.

@@ -305,7 +305,13 @@ Configuration engine
 
 Aging scanner
    Visits the FDB rows in turn, paced by time of day, through the maintenance
-   engine.
+   engine. The times of the coming visits are worked out ahead in four lanes of
+   12 bits, each lane a cycle behind the one below, so the scanner can find a
+   visit due in every cycle while it is behind. Up to four visits are in flight
+   in the engine, which serves configuration first, then learning, and gives
+   aging the slots that are left. A command or learning request whose row still
+   has a write in flight waits in its queue and lets visits pass. A visit to a
+   row with nothing to age writes nothing.
 
 The hashed key, learning and aging follow "An Embedded Networking SoC for purely
 Ethernet MANs/WANs" (Orphanoudakis et al.), section 3.1 (Analysis of the
@@ -723,6 +729,29 @@ A meter stores ``tod[21:6]``, 16 bits in units of 64 ns, so its elapsed time
 wraps after 2^16 x 64 ns = 4.19 ms. The sweep visits one meter every 1,024 core
 cycles, so every meter is refreshed each 262,144 cycles: 224 us at 25G and
 336 us at 10G, 12.5 times inside the wrap at the slower rate.
+
+Aging rate
+----------
+
+The scanner sweeps the 256 rows of one bank before it moves to the next, and a
+visit reads and then writes its row, which takes two cycles of that bank. The
+engine therefore makes at most one visit every 2 core cycles, and this is the
+shortest step that aging follows exactly: 1.71 ns at 25G and 2.56 ns at 10G. A
+visit spends about seven cycles between being taken and being written, so four
+visits in flight keep up with that rate. The visit times are compared with
+``tod`` over four cycles, and a visit is written within 16 core cycles after
+``tod`` passes its time while nothing else uses the bank being swept.
+
+Lookups, learning and commands in the swept bank take cycles from aging. At one
+frame every 16 cycles on each port, lookups take one cycle in eight of every
+bank and learning one in four, and a lookup that takes the bank of a waiting
+write makes the younger operations read again. A step of 8 core cycles or more
+is followed at that load. When visits fall due faster than the engine can make
+them, they wait and are made later in order, and none is skipped. The scanner
+catches up once the load falls, and until then aging runs slower than
+programmed, so stations live longer. The scanner counts up to 12 visits that
+are due and not yet written. Beyond that it stops stepping its visit times,
+which only delays the count.
 
 Time of day
 -----------

@@ -99,8 +99,16 @@ module core_clock_mux (
   );
 
   // branches never overlap
+  // The check waits for a reset seen on the merged clock, because the enables start at
+  // random and settle only while the clocks run.
+  bit reset_seen;
+
+  always @(posedge clk_out) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   always @* begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(enable_hi && enable_lo));
     end
   end

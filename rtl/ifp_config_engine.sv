@@ -158,9 +158,15 @@ module ifp_config_engine
     end
   end
 
-  // checks
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (clear_settle != 2'd1 || clear_busy);
       assert (!(cfgw_valid && cfgw_end));
     end

@@ -43,6 +43,8 @@ module ifp_fdb (
   logic write_go;
 
   logic learn_available;
+  logic learn_second_available;
+  logic [17:0] learn_second_index;
   logic [50:0] learn_tag;
   logic [17:0] learn_head_index;
   logic [1:0] learn_lane;
@@ -137,13 +139,16 @@ module ifp_fdb (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear_start),
-    .push(learn_valid & {4{learn_enable && !clear_busy}}),
+    .open(!clear_busy),
+    .push(learn_valid & {4{learn_enable}}),
     .push_key(learn_key),
     .push_index(learn_index),
     .available(learn_available),
     .head_tag(learn_tag),
     .head_index(learn_head_index),
     .head_lane(learn_lane),
+    .second_available(learn_second_available),
+    .second_index(learn_second_index),
     .take(learn_take),
     .commit(learn_commit),
     .rewind(rewind),
@@ -190,6 +195,8 @@ module ifp_fdb (
     .learn_tag(learn_tag),
     .learn_index(learn_head_index),
     .learn_lane(learn_lane),
+    .learn_second_available(learn_second_available),
+    .learn_second_index(learn_second_index),
     .learn_take(learn_take),
     .learn_commit(learn_commit),
     .learn_held(learn_held),

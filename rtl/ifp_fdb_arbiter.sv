@@ -98,6 +98,11 @@ module ifp_fdb_arbiter (
     end
   end
 
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   // bank commands
   for (genvar b = 0; b < 4; b++) begin : g_command
     logic [3:0] lookup_owner;
@@ -126,7 +131,7 @@ module ifp_fdb_arbiter (
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!((lookup_owner != 4'b0) && (bank_write[b] || (read_go && read_banks[b]))))
           else $error("fdb bank %0d given to a lookup and to maintenance", b);
       end
@@ -134,7 +139,9 @@ module ifp_fdb_arbiter (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(read_go && write_go && ((read_banks & write_banks) != 4'b0)))
         else $error("fdb maintenance read and write on one bank");
     end

@@ -88,8 +88,15 @@ module ifp_fdb_config_queue (
   assign head_static = entry_static[head];
   assign head_insert = entry_insert[head];
 
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(push && count == 2'd2))
         else $error("fdb configuration command dropped, queue full");
       assert (!(commit && !loaded))

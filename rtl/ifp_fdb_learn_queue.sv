@@ -2,6 +2,7 @@ module ifp_fdb_learn_queue (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             open,
   input  logic [3:0]       push,
   input  logic [3:0][59:0] push_key,
   input  logic [3:0][17:0] push_index,
@@ -9,6 +10,8 @@ module ifp_fdb_learn_queue (
   output logic [50:0]      head_tag,
   output logic [17:0]      head_index,
   output logic [1:0]       head_lane,
+  output logic             second_available,
+  output logic [17:0]      second_index,
   input  logic             take,
   input  logic             commit,
   input  logic             rewind,
@@ -23,11 +26,13 @@ module ifp_fdb_learn_queue (
   logic [3:0] write_pointer;
   logic [3:0] commit_pointer;
   logic [3:0] issue_pointer;
+  logic [3:0] second_pointer;
   logic [3:0] room;
   logic [3:0] accept;
   logic [3:0][2:0] ahead;
   logic [3:0][2:0] slot;
   logic [2:0] accepted;
+  logic [2:0] kept;
 
   // lanes in port order, the ones that do not fit are dropped
   assign ahead[0] = 3'd0;
@@ -41,6 +46,9 @@ module ifp_fdb_learn_queue (
   end
 
   assign accepted = 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
+
+  // requests are stored whatever open says, and only counted while it is set, to keep it off the long path
+  assign kept = open ? accepted : 3'd0;
 
   // four pushes land in four consecutive entries, so each column of two entries takes at most one
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -75,17 +83,20 @@ module ifp_fdb_learn_queue (
       write_pointer <= 4'd0;
       commit_pointer <= 4'd0;
       issue_pointer <= 4'd0;
+      second_pointer <= 4'd1;
       room <= 4'd8;
     end else begin
-      write_pointer <= write_pointer + {1'b0, accepted};
-      room <= commit ? room - {1'b0, accepted} + 4'd1 : room - {1'b0, accepted};
+      write_pointer <= write_pointer + {1'b0, kept};
+      room <= commit ? room - {1'b0, kept} + 4'd1 : room - {1'b0, kept};
       if (commit) begin
         commit_pointer <= commit_pointer + 4'd1;
       end
       if (rewind) begin
         issue_pointer <= commit_pointer + 4'(keep);
+        second_pointer <= commit_pointer + 4'(keep) + 4'd1;
       end else if (take) begin
         issue_pointer <= issue_pointer + 4'd1;
+        second_pointer <= second_pointer + 4'd1;
       end
     end
   end
@@ -95,9 +106,18 @@ module ifp_fdb_learn_queue (
   assign head_index = entry_index[issue_pointer[2:0]];
   assign head_lane = entry_lane[issue_pointer[2:0]];
 
+  // the entry behind the head, for the engine to look one take ahead
+  assign second_available = available && second_pointer != write_pointer;
+  assign second_index = entry_index[second_pointer[2:0]];
+
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!push[lane] || push_index[lane] == {ifp_pkg::fdb_index(push_key[lane], ifp_pkg::FDB_POLY_HALF1), ifp_pkg::fdb_index(push_key[lane], ifp_pkg::FDB_POLY_HALF0)})
           else $error("fdb learn index does not match its key on lane %0d", lane);
       end
@@ -105,13 +125,17 @@ module ifp_fdb_learn_queue (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(take && !available))
         else $error("fdb learn taken from an empty queue");
       assert (room == 4'd8 - (write_pointer - commit_pointer))
         else $error("fdb learn queue room out of step");
       assert (!(commit && commit_pointer == issue_pointer))
         else $error("fdb learn written before it was issued");
+      assert (second_pointer == issue_pointer + 4'd1)
+        else $error("fdb learn queue second pointer out of step");
     end
   end
 

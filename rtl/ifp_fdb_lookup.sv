@@ -145,8 +145,15 @@ module ifp_fdb_lookup (
     end
   end
 
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(request_valid && outstanding == 2'd2 && !result_valid))
         else $error("third fdb lookup outstanding on one port");
       assert (!request_valid || request_index == {ifp_pkg::fdb_index(request_key, ifp_pkg::FDB_POLY_HALF1), ifp_pkg::fdb_index(request_key, ifp_pkg::FDB_POLY_HALF0)})

@@ -253,9 +253,15 @@ module ifp_gate_unit (
     end
   end
 
-  // checks
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(gcl_write_valid && write_pending));
     end
   end

@@ -360,6 +360,16 @@ module ifp_lookup_engine
     end
   end
 
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_check
     logic [7:0][15:0] check_time;
     logic [7:0][SLOT_W:0] check_tag;
@@ -386,7 +396,7 @@ module ifp_lookup_engine
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         if (srsp_valid[p]) begin
           assert (check_read != check_write)
           else $error("ifp_lookup_engine: port %0d answered with no request", p);

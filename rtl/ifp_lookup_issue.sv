@@ -281,9 +281,15 @@ module ifp_lookup_issue
     vlan_address <= vlan_address_next;
   end
 
-  // checks
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(cfg_sf_valid && sf_cfg_pending))
       else $error("ifp_lookup_issue: stream filter write arrived before the previous one was done");
       assert (!(cfg_vlan_valid && vlan_cfg_pending))

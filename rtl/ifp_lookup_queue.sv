@@ -41,9 +41,15 @@ module ifp_lookup_queue #(
   // head valid in the next cycle, for the registered arbitration
   assign next_valid = push || count == 2'd2 || (count == 2'd1 && !pop);
 
-  // checks
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(push && !pop && count == 2'd2))
       else $error("ifp_lookup_queue: request arrived with the queue full");
       assert (!(pop && count == 2'd0))

@@ -746,8 +746,15 @@ module ifp_meter_unit
                             || (s0_valid && (s0_param_write || s0_state_write) && !s0_clear)
                             || (stage_valid[1] && stage_state_write[1] && !s1_clear);
 
+  // checks begin after rst_n has been low for four edges in a row, because the random
+  // start of the reset synchronizer can pulse it low for up to three (bits start at 0)
+  bit [2:0] reset_history;
+  bit reset_seen;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_seen <= reset_seen || (!rst_n && reset_history == 3'b111);
+    if (reset_seen && rst_n) begin
       assert (!(|(arrival & held_valid)));
       assert (!(config_in_flight && (param_write_valid || state_write_valid)));
       assert (config_wait < 5'd16);
