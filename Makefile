@@ -99,7 +99,7 @@ ci-flow: $(PORT_RESULTS)/2_floorplan.odb
 	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $(PORT_RESULTS)/3_3_place_gp.odb
 
 # partition clock tree, routing and hand-off views
-.PHONY: cts-ifp_port route-ifp_port final-ifp_port views-ifp_port
+.PHONY: cts-ifp_port route-ifp_port final-ifp_port eco-ifp_port views-ifp_port
 
 PORT_CTS_HOOKS = $(addprefix flow/scripts/,cts_port_setup.tcl cts_port_repair.tcl)
 
@@ -119,13 +119,27 @@ $(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
 
 final-ifp_port: $(PORT_RESULTS)/6_final.gds
 
-# The routed views replace those of the placed abstract, one session a corner.
-VIEWS = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=6_final WRITE_VIEWS=1
+# scan_shift hold round on the routed partition, kept as the flow variant eco
+PORT_ECO = $(PORT) FLOW_VARIANT=eco
+PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ifp_port/eco
 
-$(PORT_RESULTS)/ifp_port_typ.lib: $(PORT_RESULTS)/6_final.gds flow/scripts/abstract.tcl $(PORT_SDC)
+$(PORT_ECO_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.gds flow/scripts/eco_port_hold.tcl $(PORT_SDC)
+	$(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(PORT_RESULTS)/6_final.odb
+	$(PORT_ECO) do-6_report do-gds
+
+eco-ifp_port: $(PORT_ECO_RESULTS)/6_final.gds
+
+# The routed views replace those of the placed abstract, one session a corner, and are copied to
+# where the top looks for them.
+VIEWS = $(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=6_final WRITE_VIEWS=1
+
+$(PORT_RESULTS)/ifp_port_typ.lib: $(PORT_ECO_RESULTS)/6_final.gds flow/scripts/abstract.tcl $(PORT_SDC)
 	$(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	cp $(addprefix $(PORT_ECO_RESULTS)/ifp_port,.lef _slow.lib _fast.lib) $(PORT_RESULTS)/
+	cp $(PORT_ECO_RESULTS)/ifp_port_typ.lib $@
 
 views-ifp_port: $(PORT_RESULTS)/ifp_port_typ.lib
 
@@ -169,3 +183,21 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_RESULTS)/6_final.g
 	$(TOP) do-gds
 
 final-oita_ifp: $(TOP_RESULTS)/6_final.gds
+
+# every level to GDS, then sign-off and the project's own checks
+.PHONY: layout signoff handoff
+
+layout: views-ifp_port final-oita_ifp
+
+signoff: layout
+	checks/signoff_all.sh
+
+# hand-off views of both levels, copied from the flow's results
+HANDOFF = $(CURDIR)/build/handoff
+
+handoff: layout
+	mkdir -p $(HANDOFF)/ifp_port $(HANDOFF)/oita_ifp
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(PORT_RESULTS)/6_final.sdc $(HANDOFF)/ifp_port/
+	cp $(PORT_RESULTS)/ifp_port.lef $(PORT_RESULTS)/ifp_port_slow.lib $(PORT_RESULTS)/ifp_port_typ.lib $(PORT_RESULTS)/ifp_port_fast.lib $(HANDOFF)/ifp_port/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/oita_ifp/
+	cp constraints/oita_ifp.sdc constraints/ifp_port.sdc $(HANDOFF)/

@@ -117,10 +117,13 @@ if {$mode eq "scan_shift"} {
   set_input_delay {*}$core_outside -max $time_delay [get_ports tod*]
   set_input_delay {*}$core_outside -min 0 [get_ports tod*]
 
-  # the flow times a free scan_en like the time of day
+  # scan_en changes only in shift, where scan_clk has a 10 ns period and the pin
+  # its 3 ns budget. The flow bounds it to that period and budget, so that repair
+  # does not build the enable tree for a single core cycle.
   if {$scan_en_free} {
-    set_input_delay {*}$core_outside -max $time_delay [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_max_delay 10000 -from [get_ports scan_en]
   }
 
   # south, scan chains
@@ -134,6 +137,18 @@ if {$mode eq "scan_shift"} {
   # released through their synchronizers, so only their delay is bounded
   set_max_delay -ignore_clock_latency 853.333 -from [get_ports {core_rst_n rx_rst_n_*}]
   set_false_path -hold -from [get_ports {core_rst_n rx_rst_n_*}]
+
+  # The partition's view checks rx_rst_n against its own core_clk pin, and a path
+  # from an unclocked port leaves that check unconstrained. Each MAC reset takes
+  # its MAC's clock as reference, and the bound above still sets its delay.
+  foreach port {0 1 2 3} {
+    set_input_delay 0 -clock rx_clk_$port [get_ports rx_rst_n_$port]
+  }
+
+  # Likewise core_clk_sel gets both PLL clocks as reference, so that the first
+  # stage of each enable synchronizer is checked under the bound below.
+  set_input_delay 0 -clock core_hi_clk [get_ports core_clk_sel]
+  set_input_delay 0 -clock core_lo_clk -add_delay [get_ports core_clk_sel]
 }
 
 # rate select

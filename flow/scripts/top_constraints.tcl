@@ -1,0 +1,1 @@
+read_sdc $::env(TOP_CONSTRAINTS)
