@@ -103,8 +103,11 @@ the west and north port registers. A MAC that launches its data on the edge it
 sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
-The figures are measured on the routed block after clock tree synthesis, from
-the clock pin to the mean arrival at the registers, and are filled in here.
+The figures are to be measured on the routed block, from the clock pin to the
+mean arrival at the registers. The block is not routed yet. The 25G slow-corner
+column holds estimates from the first clock tree of the top (run 7), built
+against the placed partition's timing view, and the other columns are not
+measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -118,22 +121,22 @@ the clock pin to the mean arrival at the registers, and are filled in here.
      - 10G, FF
    * - east port registers, from ``core_hi_clk`` or ``core_lo_clk``
      - about 570 ps after the mux
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
+     - about 660 ps (367 to 393 ps to the partition pins, 279 ps inside)
+     - not measured
+     - not measured
+     - not measured
    * - ``tod`` register, from ``core_hi_clk`` or ``core_lo_clk``
      - about 560 ps after the mux
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
+     - about 604 ps (mean of the top's flops)
+     - not measured
+     - not measured
+     - not measured
    * - west port registers, from ``rx_clk_P``
      - at most 350 ps
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
-     - measured after clock tree synthesis
+     - about 240 to 340 ps (49 to 149 ps to the partition pins, 193 ps inside)
+     - not measured
+     - not measured
+     - not measured
 
 
 Power-up and resets

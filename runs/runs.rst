@@ -56,5 +56,43 @@ typical-only SRAM views and are estimates.
      -
      - 1,742 supply pins unconnected, then 0
 
+   * - 5
+     - ifp_port (SLOTS = 4), GDS
+     - 942ad28
+     - +17.8
+     - 0
+     - +4.7 (fast)
+     - 0
+     - 0
+     - 11,322 cells, 71%
+   * - 6
+     - ifp_port (SLOTS = 6), global route
+     - ae6288f
+     - +4.2
+     - 0
+     - +8.9 (fast)
+     - 0
+     -
+     - 12,287 cells, 71%
+   * - 7
+     - oita_ifp, placement with repair
+     - ae6288f
+     - -43.9
+     - -204
+     - -6.9 (fast)
+     -
+     -
+     - 48,840 cells after the tree
+   * - 8
+     - oita_ifp, global route
+     - ae6288f
+     - -513.4
+     - -423,680
+     - -73.8 (fast)
+     - 0
+     -
+     - 7,664 um2 of cells
+
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
-``03_top_placement.rst``, ``04_supply_check.rst``.
+``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
+``06_partition_slots6.rst``, ``07_top_clock_tree.rst``.

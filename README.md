@@ -13,52 +13,64 @@ FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 ![oita_ifp after placement](runs/oita_ifp_placed.png)
 
 The top after placement (run 3): partitions in grey in the corners, SRAMs in
-blue with their pins in red, standard cells in green.
+blue, standard cells in green, pins in magenta.
 
-**The design is not signed off.** The table below gives what has been measured
-so far; every open item is listed in `signoff/pending`.
+**The design is not signed off.** No full `signoff run` has given a verdict at
+either level yet. The partition is routed to GDS, the top has its clock tree and
+global routing, and the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, 25G | 853.333 ps, worst slack >= 0 | ifp_port +57.8 ps, oita_ifp -161.7 ps after placement, before repair (slow corner) | runs 2 and 3, de967da |
-| partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, so the plan is corrected to 12,000 | run 1, de967da |
+| core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -43.9 ps (slow corner) | runs 6 and 7, ae6288f |
+| core clock, 25G, after routing | worst slack >= 0 | ifp_port +17.8 ps (SLOTS = 4 layout); oita_ifp -513 ps at global route (estimate) | runs 5 and 8, 942ad28 and ae6288f |
+| hold, FF | worst slack >= 0 | ifp_port +4.7 ps; oita_ifp -73.8 ps at global route (estimate) | runs 5 and 8 |
+| core insertion from the mux, top flops | at most 595 ps | 578 to 672 ps after the tree, slow corner (open, estimate) | run 7, ae6288f |
+| scan-shift rx_clk to core_clk at each partition | within 30 ps | 8 to 13 ps at SS, 23 to 60 ps at FF (open, estimate) | run 7, ae6288f |
+| partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
 | top size, own logic | about 16,000 cells | 44,375 (open) | run 1, de967da |
 | starting utilization | 58% partition, 53% top | 57.6%, 53.1% | runs 2 and 3, de967da |
 | outline aspect | height 1.25 x width | 1.250, 1.250 | runs 2 and 3, de967da |
 | SLVT share | at most 25% of cells | 6.5%, 6.5% | runs 2 and 3, de967da |
-| frame interval, saturation | at most 16 core cycles | 16 | bench, f3e8053 |
-| latency spread at the east edge | one word every cycle, 32 cycles | spread of 1 cycle over every run | bench, f3e8053 |
+| frame interval, saturation | at most 16 core cycles | 16 | bench, df9f4aa |
+| latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, df9f4aa |
 | clock-mux pulses | none under 426.6655 ps in 2,000 switches | shortest 426.667 ps | mux pulse test, 865317f |
-| no unknown control output after reset | | 0 in 400 cycles | four-state check, 6905209 |
+| control outputs after reset | never unknown | 0 unknown in 400 cycles | four-state check, 6905209 |
+| bench | every run passes | 11 of 11 at both levels | df9f4aa |
 
-The top's figures rest on the typical-only SRAM views and are estimates.
+Figures of the top rest on the typical-only SRAM views and are estimates.
 
 ## Status
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
-| reference model and bench | 11 runs; all but the aging run pass (`signoff/pending`) |
+| reference model and bench | 11 runs, all pass; line and branch coverage above 90% at both levels (measured on a copy without the aging run, 966fea3) |
 | RTL | complete at full size; not frozen |
-| placement, both levels | done |
-| scan chains, clock trees, routing, GDS | in progress |
-| sign-off | not run in full |
+| scan | 20 chains stitched by location; shift simulation passes on the placed partition |
+| partition | routed to GDS at SLOTS = 4; rebuild at SLOTS = 6 past global routing |
+| top | clock tree and global routing; detailed routing not finished |
+| sign-off | `--only` and `--early` runs; no full run with a verdict |
+| own checks | mux pulse and four-state pass; flat timing, targets and scan shift await routed results |
 
 ## Building
 
 The tools are those of the ASAP7 chip machine: OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the
-`signoff` command, which is the project's sign-off and is needed for every check
-below. Python 3.11 with the standard library runs the model and the scripts.
+`signoff` command. `signoff` is the project's sign-off and is needed for the test
+command and for every sign-off target. Python 3.11 with its standard library runs
+the model and the scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing |
+| `make ci` | the test command, which CI runs on every landing |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | the bench on the RTL through `signoff` |
-| `make place-ifp_port`, `make place-oita_ifp` | both levels through placement |
-| `make mux-pulse`, `make four-state` | the project's own checks |
+| `make place-ifp_port`, `make place-oita_ifp` | each level through placement |
+| `make layout` | both levels to GDS, with the partition's timing views |
+| `make signoff` | `make layout`, then `signoff run` on both levels and the project's own checks |
+| `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF and SDC to `build/handoff` |
+| `make mux-pulse`, `make four-state` | two of the project's own checks |
 
 `build/` holds every result and may be a link to a larger disk.
