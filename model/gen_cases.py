@@ -454,9 +454,9 @@ def fdb():
     _, partner_row1 = fdb_indexes(fdb_key(1, partner))
     filler = station_with_rows(run, 1, index1=partner_row1)
     filler_row0, _ = fdb_indexes(fdb_key(1, filler))
-    helper = station_with_rows(run, 1, index0=filler_row0)
+    neighbour = station_with_rows(run, 1, index0=filler_row0)
     check = Fdb()
-    for port, mac in ((1, helper), (2, filler), (1, target), (3, partner)):
+    for port, mac in ((1, neighbour), (2, filler), (1, target), (3, partner)):
         check.learn(fdb_key(1, mac), port)
         run.send(port, run.frame(64, BROADCAST, mac), gap=4)
         run.idle_until(run.now() + 150.0)
@@ -477,7 +477,7 @@ def fdb():
     run.send(1, run.frame(64, BROADCAST, target))
     run.idle_until(run.now() + 150.0)
     run.send(2, run.frame(64, target, anchors[2][0]))
-    for mac in (helper, filler, partner):
+    for mac in (neighbour, filler, partner):
         run.send(0, run.frame(64, mac, anchors[0][0]))
 
     # a move, and ports with learning or forwarding off
