@@ -74,3 +74,10 @@ the model and the scripts.
 | `make mux-pulse`, `make four-state` | two of the project's own checks |
 
 `build/` holds every result and may be a link to a larger disk.
+
+## Known weaknesses
+
+- The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
+- The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. A scratch estimate before placement gave -9 ps on that path; the flow has not been run on it.
+- With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
+- The partition's scan-shift hold ECO round sees 9 to 15 failing endpoints in its own session where sign-off saw 268, and the cause is not found.
