@@ -92,7 +92,17 @@ typical-only SRAM views and are estimates.
      - 0
      -
      - 7,664 um2 of cells
+   * - 9
+     - oita_ifp, GDS
+     - ecdbfdd
+     - -598.7
+     - -421,354
+     - -85.2 (fast)
+     - 0
+     - 0
+     - 48,840 cells, 55%
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
-``06_partition_slots6.rst``, ``07_top_clock_tree.rst``.
+``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
+``08_top_routed.rst``.

@@ -16,16 +16,16 @@ The top after placement (run 3): partitions in grey in the corners, SRAMs in
 blue, standard cells in green, pins in magenta.
 
 **The design is not signed off.** No full `signoff run` has given a verdict at
-either level yet. The partition is routed to GDS, the top has its clock tree and
-global routing, and the open items are listed below and in `signoff/pending`.
+either level yet. Both levels have been routed to GDS, the top against stale
+partition views and far from timing closure, and the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -43.9 ps (slow corner) | runs 6 and 7, ae6288f |
-| core clock, 25G, after routing | worst slack >= 0 | ifp_port +17.8 ps (SLOTS = 4 layout); oita_ifp -513 ps at global route (estimate) | runs 5 and 8, 942ad28 and ae6288f |
-| hold, FF | worst slack >= 0 | ifp_port +4.7 ps; oita_ifp -73.8 ps at global route (estimate) | runs 5 and 8 |
+| core clock, 25G, after routing | worst slack >= 0 | ifp_port +17.8 ps (SLOTS = 4 layout); oita_ifp -598.7 ps routed, on stale partition views (estimate) | runs 5 and 9, 942ad28 and ecdbfdd |
+| hold, FF | worst slack >= 0 | ifp_port +4.7 ps; oita_ifp -85.2 ps routed (estimate) | runs 5 and 9 |
 | core insertion from the mux, top flops | at most 595 ps | 578 to 672 ps after the tree, slow corner (open, estimate) | run 7, ae6288f |
 | scan-shift rx_clk to core_clk at each partition | within 30 ps | 8 to 13 ps at SS, 23 to 60 ps at FF (open, estimate) | run 7, ae6288f |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
@@ -50,7 +50,7 @@ Figures of the top rest on the typical-only SRAM views and are estimates.
 | RTL | complete at full size; not frozen |
 | scan | 20 chains stitched by location; shift simulation passes on the placed partition |
 | partition | routed to GDS at SLOTS = 4; rebuild at SLOTS = 6 past global routing |
-| top | clock tree and global routing; detailed routing not finished |
+| top | routed to GDS with 0 router violations against stale partition views; setup -598.7 ps |
 | sign-off | `--only` and `--early` runs; no full run with a verdict |
 | own checks | mux pulse and four-state pass; flat timing, targets and scan shift await routed results |
 
