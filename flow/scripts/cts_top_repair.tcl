@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# supplies of the new tree cells, then the mux cells held again
+global_connect
 foreach name $::clock_cells_held {
   [$block findInst $name] setDoNotTouch 1
 }
