@@ -24,9 +24,9 @@ signoff_step() {
 }
 
 function_checks() {
-  signoff_step function_oita_ifp run signoff/oita_ifp.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_oita_ifp"
+  signoff_step function_oita_ifp run signoff/oita_ifp.toml -j "$cores" --only lock,design,bench,coverage,mutants --out "$out/signoff_oita_ifp"
   echo $? > "$out/function_oita_ifp.status"
-  signoff_step function_ifp_port run signoff/ifp_port.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_ifp_port"
+  signoff_step function_ifp_port run signoff/ifp_port.toml -j "$cores" --only lock,design,bench,coverage,mutants --out "$out/signoff_ifp_port"
   echo $? > "$out/function_ifp_port.status"
 }
 
