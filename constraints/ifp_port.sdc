@@ -27,9 +27,14 @@ set_clock_uncertainty -hold 8 [get_clocks rx_clk]
 # In shift both pins carry scan_clk, matched within 30 ps at the top. The
 # partition closes with rx_clk anywhere from 40 ps before to 40 ps after
 # core_clk, so that the crossing paths keep their hold wherever it is placed.
+# The window is uncertainty between the two clocks: as early and late source
+# latency on rx_clk it would also open 80 ps between the launch and capture of
+# every path inside the receive domain, whose flops share one pin.
 if {$mode eq "scan_shift"} {
-  set_clock_latency -source -early -40 [get_clocks rx_clk]
-  set_clock_latency -source -late 40 [get_clocks rx_clk]
+  foreach {from to} {rx_clk core_clk core_clk rx_clk} {
+    set_clock_uncertainty -hold 48 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -setup [expr {0.03 * $core_period + 40}] -from [get_clocks $from] -to [get_clocks $to]
+  }
 }
 
 # on-chip variation

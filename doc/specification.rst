@@ -565,8 +565,9 @@ enough to relieve the hold of their inputs.
 In ``scan_shift``, ``scan_clk`` reaches each rx test mux through a delay that
 brings it to the partition's ``rx_clk`` pin within 30 ps of its ``core_clk`` pin.
 Each partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps
-before to 40 ps after ``core_clk`` (source latency, early and late). The flat
-timing run checks the pair.
+before to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on
+the paths between the two clocks, and none on the paths inside either domain,
+whose flops share one clock pin. The flat timing run checks the pair.
 
 
 Test

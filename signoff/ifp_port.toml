@@ -3,8 +3,8 @@ design = "designs/ifp_port.json"
 
 [files]
 synth = "build/flow/ifp_port/results/asap7/ifp_port/base/1_2_yosys.v"
-odb = "build/flow/ifp_port/results/asap7/ifp_port/base/6_final.odb"
-gds = "build/flow/ifp_port/results/asap7/ifp_port/base/6_final.gds"
+odb = "build/flow/ifp_port/results/asap7/ifp_port/eco/6_final.odb"
+gds = "build/flow/ifp_port/results/asap7/ifp_port/eco/6_final.gds"
 
 [[mode]]
 name = "func_25g"
@@ -51,8 +51,8 @@ reason = "Gray read pointer into two flops on rx_clk. Synthesis merges its top b
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.entries"]
-reason = "FIFO entries, read only below the synchronized write pointer"
+from = ["u_rx_fifo.g_entry[*].stored_data", "u_rx_fifo.g_entry[*].stored_frame"]
+reason = "FIFO entries, written on rx_clk through each entry's clock gate and read on core_clk only below the synchronized write pointer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
