@@ -178,7 +178,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 
 route-oita_ifp: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_ECO_RESULTS)/6_final.gds
 	$(TOP) do-finish
 	$(TOP) do-gds
 
@@ -197,7 +197,19 @@ HANDOFF = $(CURDIR)/build/handoff
 
 handoff: layout
 	mkdir -p $(HANDOFF)/ifp_port $(HANDOFF)/oita_ifp
-	cp $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(PORT_RESULTS)/6_final.sdc $(HANDOFF)/ifp_port/
+	cp $(addprefix $(PORT_ECO_RESULTS)/6_final,.gds .v .spef .sdc) $(HANDOFF)/ifp_port/
 	cp $(PORT_RESULTS)/ifp_port.lef $(PORT_RESULTS)/ifp_port_slow.lib $(PORT_RESULTS)/ifp_port_typ.lib $(PORT_RESULTS)/ifp_port_fast.lib $(HANDOFF)/ifp_port/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/oita_ifp/
 	cp constraints/oita_ifp.sdc constraints/ifp_port.sdc $(HANDOFF)/
+
+# trial global route and trial trees on the placed top, to judge a change before the real stages
+.PHONY: grt-probe-oita_ifp cts-probe-oita_ifp
+CTS_PROBE_ARGS ?=
+CTS_PROBE_NAME ?= base
+
+grt-probe-oita_ifp:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe PROBE_DB=3_place.odb
+
+cts-probe-oita_ifp:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_probe.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME) \
+	  CTS_PROBE_ARGS='$(CTS_PROBE_ARGS)' CTS_PROBE_NAME=$(CTS_PROBE_NAME)

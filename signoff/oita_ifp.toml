@@ -40,7 +40,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "ifp_port"
 lef = "build/flow/ifp_port/results/asap7/ifp_port/base/ifp_port.lef"
-gds = "build/flow/ifp_port/results/asap7/ifp_port/base/6_final.gds"
+gds = "build/flow/ifp_port/results/asap7/ifp_port/eco/6_final.gds"
 lib = { slow = "build/flow/ifp_port/results/asap7/ifp_port/base/ifp_port_slow.lib", typical = "build/flow/ifp_port/results/asap7/ifp_port/base/ifp_port_typ.lib", fast = "build/flow/ifp_port/results/asap7/ifp_port/base/ifp_port_fast.lib" }
 
 # clock mux and resets

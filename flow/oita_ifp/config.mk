@@ -12,7 +12,7 @@ export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export PARTITION_SLOW_LIBS = $(PARTITION_DIR)/ifp_port_slow.lib
 export PARTITION_FAST_LIBS = $(PARTITION_DIR)/ifp_port_fast.lib
-export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/ifp_port/results/asap7/ifp_port/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
