@@ -120,7 +120,14 @@ if {$mode eq "scan_shift"} {
   # both domains. It gets the partition's 35% of the core_hi period up to
   # its synchronizers and no hold check.
   set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
-  set_false_path -hold -from [get_ports rx_rst_n]
+  if {$scan_en_free} {
+    # The flow has no shift mode, in which rx_rst_n reaches the reset pins of both
+    # domains as a receive input. It gets that input's hold here, so that hold
+    # repair covers the paths, with the crossing's minimum delay into core_clk.
+    set_input_delay {*}$rx_outside -min 0 [get_ports rx_rst_n]
+  } else {
+    set_false_path -hold -from [get_ports rx_rst_n]
+  }
 }
 
 # rx and core crossings

@@ -1,7 +1,6 @@
-# The flow times one mode, with the test pins free and the crossings bounded, so it never sees
-# the shift paths that test_mode opens (rx_rst_n through the reset bypasses, the receive inputs
-# with rx_clk 40 ps either side of core_clk). This round repairs their hold on the routed
-# database in the scan_shift constraints, and moves only the cells that it adds.
+# The flow times one mode, with the test pins free, so it sees the shift paths only through the
+# bounds that the constraints give them in that mode. This round times the routed database in
+# the scan_shift constraints and repairs any hold that is left, moving only the cells it adds.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -19,47 +18,51 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] 1
 }
 
 remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# legalize the new cells alone
-set unlocked {}
+set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
   }
 }
-detailed_placement
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
+utl::report "Hold round added [llength $added] cells"
 
-# reroute the nets of added or moved cells
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
+if {[llength $added]} {
+  # legalize the new cells alone
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
     }
   }
-}
-utl::report "Rerouting $changed nets"
-global_route -end_incremental
-global_connect
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  # A detailed route over the old wires can stop on a pin without an access point
+  # (DRT-1231) on nets that were not touched, so every signal wire is rerouted on the
+  # guides of the incremental global route.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+} else {
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
