@@ -22,6 +22,10 @@ esac
 # the latest database of a level
 latest_db() {
   local results=$root/build/flow/$1/results/asap7/$1/base
+  if [[ -f $results/../eco/6_final.odb ]]; then
+    echo "$results/../eco/6_final.odb"
+    return
+  fi
   for stage in 6_final 5_route 4_cts 3_place 3_3_place_gp; do
     if [[ -f $results/$stage.odb ]]; then
       echo "$results/$stage.odb"

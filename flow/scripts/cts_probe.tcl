@@ -34,5 +34,16 @@ puts $stream [format "%s: %d sinks, min %.1f p1 %.1f p50 %.1f mean %.1f p99 %.1f
   $::env(CTS_PROBE_NAME) $count [lindex $arrivals 0] [percentile $arrivals 0.01] \
   [percentile $arrivals 0.5] $mean [percentile $arrivals 0.99] [lindex $arrivals end] \
   [llength [get_cells -quiet -filter "ref_name =~ BUF*" clkbuf*]]]
+
+# partition clock pins, with the macro tree's slew there
+foreach inst [get_cells -filter "ref_name == ifp_port" *] {
+  set pin [get_pins [get_full_name $inst]/core_clk]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[catch {get_property $pin slew_max} slew]} {
+    set slew -1
+  }
+  puts $stream [format "%s core_clk %.1f ps, slew %s" [get_full_name $inst] \
+    [expr {[dict get $found core_hi_clk slow] * 1e12}] $slew]
+}
 close $stream
 report_clock_skew -setup

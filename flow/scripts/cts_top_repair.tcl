@@ -99,30 +99,6 @@ foreach pair $::sram_clock_pins {
   utl::report "$name [clock_arrival_at $name core_hi_clk] ps"
 }
 
-# partition clock pins
-# The tree builder puts the partitions on its macro tree without their inner latency. Delay
-# cells ahead of each core_clk pin bring the partition's flops, at the latency that its slow
-# view gives, to within 15 ps of the mean top flop.
-proc partition_latency {} {
-  set stream [open [lindex $::env(PARTITION_SLOW_LIBS) 0]]
-  set text [read $stream]
-  close $stream
-  set start [string first {pin("core_clk")} $text]
-  set text [string range $text $start [expr {$start + 1500}]]
-  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    utl::error FLW 22 "no clock tree latency for core_clk in the partition's slow view"
-  }
-  return $value
-}
-set inner [partition_latency]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ifp_port"} {
-    lappend partitions [$inst getName]
-  }
-}
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-
 proc core_shortfall {partition target} {
   return [expr {$target - [clock_arrival_at $partition/core_clk core_hi_clk]}]
 }
@@ -131,8 +107,9 @@ proc scan_shortfall {partition} {
   return [expr {[clock_arrival_at $partition/core_clk scan_clk] - [clock_arrival_at $partition/rx_clk scan_clk]}]
 }
 
-# Delay cells go in ahead of a load pin until the shortfall is under 15 ps. The delay of one
-# cell of each kind is measured once, and later rounds insert as many as the shortfall takes.
+# Buffers go in ahead of a load pin until the shortfall is under 15 ps. The delay of one
+# buffer is measured once, and later rounds insert as many as the shortfall takes. Plain
+# buffers are used, not delay cells, so that the padding scales from SS to FF like the tree.
 proc pad_clock {load prefix shortfall} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -141,8 +118,8 @@ proc pad_clock {load prefix shortfall} {
   set steps {}
   set count 0
   set short [{*}$shortfall]
-  while {$short >= 15.0 && $count < 40} {
-    set cell [expr {$short > 70.0 ? "HB4xp67_ASAP7_75t_R" : ($short > 35.0 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R")}]
+  while {$short >= 15.0 && $count < 60} {
+    set cell BUFx2_ASAP7_75t_R
     set cells 1
     if {[dict exists $steps $cell]} {
       set cells [expr {max(1, int(($short - 5.0) / [dict get $steps $cell]))}]
@@ -212,6 +189,16 @@ foreach partition [lsort $partitions] {
 set_case_analysis 0 [get_ports test_mode]
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
+estimate_parasitics -placement
+
+# long wires
+# Global routing made the longest data nets about 1.45 times their placed length, going round
+# the central column, and their delay grows with the square of that. Nets over 100 um get
+# repeaters before timing repair, since the placement estimate shows them no slew or timing miss.
+# Some repeaters land over the central column, further from a row than the legalizer's default
+# reach.
+repair_design -max_wire_length 100 -verbose
+detailed_placement -max_displacement {200 200}
 estimate_parasitics -placement
 
 # timing repair
