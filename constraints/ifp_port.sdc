@@ -99,36 +99,30 @@ set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 if {$scan_en_free} {
-  # The scan pins only switch in shift, whose 10 ns period leaves them far
+  # The scan inputs only switch in shift, whose 10 ns period leaves them far
   # more than one core_hi cycle. The flow bounds them at half the shift
   # period instead, so that the scan_en tree of about 3,300 flops is built for
   # slew and not for a func_25g path that never switches. Being set on the
   # ports, the bounds also replace the crossing bounds below on the receive
-  # chain and the rx_clk loads of scan_en.
+  # chain and the rx_clk loads of scan_en. The scan outputs keep their budget,
+  # which sign-off times in both rates.
   set_max_delay 5000 -from [get_ports {scan_in* scan_en}]
-  set_max_delay 5000 -to [get_ports scan_out*]
 }
 
 # receive reset
-# test_mode bypasses the reset synchronizers, so in shift rx_rst_n is a plain
-# input on the receive clock
+# rx_rst_n comes straight from the MAC and is asserted asynchronously in both
+# domains. It gets the partition's 35% of the core_hi period up to its
+# synchronizers and no hold check. The tester holds it inactive through shift,
+# where it is bounded at half the shift period like the other static pins.
 if {$mode eq "scan_shift"} {
-  set_input_delay {*}$rx_outside -max [expr {0.65 * $rx_period}] [get_ports rx_rst_n]
-  set_input_delay {*}$rx_outside -min 0 [get_ports rx_rst_n]
+  # held through shift, half the shift period
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports rx_rst_n]
 } else {
-  # rx_rst_n comes straight from the MAC and is asserted asynchronously in
-  # both domains. It gets the partition's 35% of the core_hi period up to
-  # its synchronizers and no hold check.
+  # asynchronous reset, 35% of core_hi
   set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
-  if {$scan_en_free} {
-    # The flow has no shift mode, in which rx_rst_n reaches the reset pins of both
-    # domains as a receive input. It gets that input's hold here, so that hold
-    # repair covers the paths, with the crossing's minimum delay into core_clk.
-    set_input_delay {*}$rx_outside -min 0 [get_ports rx_rst_n]
-  } else {
-    set_false_path -hold -from [get_ports rx_rst_n]
-  }
 }
+# asynchronous assertion, no hold check
+set_false_path -hold -from [get_ports rx_rst_n]
 
 # rx and core crossings
 if {$mode ne "scan_shift"} {
@@ -136,6 +130,7 @@ if {$mode ne "scan_shift"} {
   # pass between asynchronous clocks through synchronizers. Their skew is held
   # within one core_hi period, and hold does not apply.
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+  # synchronized crossings, one core_hi period
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks core_clk] -to [get_clocks rx_clk]
   if {$scan_en_free} {
     # The flow has no shift mode, in which these paths are timed for hold
@@ -143,9 +138,12 @@ if {$mode ne "scan_shift"} {
     # window plus the 8 ps hold uncertainty as a minimum delay instead, so
     # that hold repair covers them.
     set_min_delay 48 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    # the shift window, as above
     set_min_delay 48 -from [get_clocks core_clk] -to [get_clocks rx_clk]
   } else {
+    # synchronized crossings, no hold check
     set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    # synchronized crossings, no hold check
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
   }
 }

@@ -130,12 +130,14 @@ if {$mode eq "scan_shift"} {
   # In both rates scan_out only echoes the last register of each chain. It is
   # bounded without a hold check, because nothing reads it then.
   set_max_delay -ignore_clock_latency 853.333 -to [get_ports scan_out*]
+  # unread in both rates, no hold check
   set_false_path -hold -to [get_ports scan_out*]
 
   # resets
   # core_rst_n and rx_rst_n_0 to rx_rst_n_3 are asserted asynchronously and
   # released through their synchronizers, so only their delay is bounded
   set_max_delay -ignore_clock_latency 853.333 -from [get_ports {core_rst_n rx_rst_n_*}]
+  # asynchronous assertion, no hold check
   set_false_path -hold -from [get_ports {core_rst_n rx_rst_n_*}]
 
   # The partition's view checks rx_rst_n against its own core_clk pin, and a path
@@ -155,13 +157,17 @@ if {$mode eq "scan_shift"} {
 # core_clk_sel is asynchronous to both PLL clocks and only reaches the mux's
 # enable synchronizers
 set_max_delay -ignore_clock_latency 853.333 -from [get_ports core_clk_sel]
+# synchronized select, no hold check
 set_false_path -hold -from [get_ports core_clk_sel]
 
 # In shift both enables are free, and each reaches the other clock's first
 # synchronizer stage through the request gate. The clocks are asynchronous.
 if {$mode eq "scan_shift"} {
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks core_hi_clk] -to [get_clocks core_lo_clk]
+  # asynchronous enables, bounded as above
   set_max_delay -ignore_clock_latency 853.333 -from [get_clocks core_lo_clk] -to [get_clocks core_hi_clk]
+  # asynchronous enables, no hold check
   set_false_path -hold -from [get_clocks core_hi_clk] -to [get_clocks core_lo_clk]
+  # asynchronous enables, no hold check
   set_false_path -hold -from [get_clocks core_lo_clk] -to [get_clocks core_hi_clk]
 }
