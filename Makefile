@@ -206,10 +206,12 @@ handoff: layout
 .PHONY: grt-probe-oita_ifp cts-probe-oita_ifp
 CTS_PROBE_ARGS ?=
 CTS_PROBE_NAME ?= base
+CTS_PROBE_CLOCK_WIRE ?=
 
 grt-probe-oita_ifp:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe PROBE_DB=3_place.odb
 
 cts-probe-oita_ifp:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_probe.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME) \
-	  CTS_PROBE_ARGS='$(CTS_PROBE_ARGS)' CTS_PROBE_NAME=$(CTS_PROBE_NAME)
+	  CTS_PROBE_ARGS='$(CTS_PROBE_ARGS)' CTS_PROBE_NAME=$(CTS_PROBE_NAME) \
+	  CTS_PROBE_CLOCK_WIRE=$(CTS_PROBE_CLOCK_WIRE)

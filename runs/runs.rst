@@ -101,8 +101,53 @@ typical-only SRAM views and are estimates.
      - 0
      - 0
      - 48,840 cells, 55%
+   * - 10
+     - ifp_port (SLOTS = 6), GDS
+     - 004349f
+     - +10.4
+     - 0
+     - +3.9 (fast)
+     - 0
+     - 0
+     - 13,015 cells, 71%
+   * - 11
+     - ifp_port (SLOTS = 6), GDS from the tree
+     - 2401d61
+     - +13.5
+     - 0
+     - +4.1 (fast)
+     - 0
+     - 0
+     - 13,019 cells, 71%; sign-off FAIL (slack, exceptions, record)
+   * - 12
+     - oita_ifp, placement with repair
+     - 004349f
+     - -44.4
+     - -230
+     -
+     -
+     -
+     - 53.4% placed; trial global route -619.7 ps
+   * - 13
+     - oita_ifp, clock tree
+     - 614be6c
+     - +0.2
+     - 0
+     - +9.4
+     -
+     -
+     - 1,194 repeaters on nets over 100 um
+   * - 14
+     - oita_ifp, global route
+     - 614be6c
+     - -198.1
+     - -20,487
+     - -70.2
+     - 0
+     -
+     - 14 setup endpoints left after repair
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
-``08_top_routed.rst``.
+``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``.

@@ -10,6 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set arguments [string map [list "-sink_clustering_enable" "-sink_clustering_enable $::env(CTS_PROBE_ARGS)"] \
   $::env(CTS_ARGS)]
 clock_tree_synthesis {*}$arguments
+if {[info exists ::env(CTS_PROBE_CLOCK_WIRE)] && $::env(CTS_PROBE_CLOCK_WIRE) ne ""} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CTS_PROBE_CLOCK_WIRE)
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
