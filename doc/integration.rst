@@ -105,9 +105,8 @@ after that edge at the pin.
 
 The figures are to be measured on the routed block, from the clock pin to the
 mean arrival at the registers. The block is not routed yet. The 25G slow-corner
-column holds estimates from the first clock tree of the top (run 7), built
-against the placed partition's timing view, and the other columns are not
-measured yet.
+column holds estimates from the global route of run 14, with the routed
+partition's timing views, and the other columns are not measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +120,19 @@ measured yet.
      - 10G, FF
    * - east port registers, from ``core_hi_clk`` or ``core_lo_clk``
      - about 570 ps after the mux
-     - about 660 ps (367 to 393 ps to the partition pins, 279 ps inside)
+     - about 630 ps (365 to 383 ps to the partition pins, 259 ps inside)
      - not measured
      - not measured
      - not measured
    * - ``tod`` register, from ``core_hi_clk`` or ``core_lo_clk``
      - about 560 ps after the mux
-     - about 604 ps (mean of the top's flops)
+     - about 639 ps (mean of the top's flops)
      - not measured
      - not measured
      - not measured
    * - west port registers, from ``rx_clk_P``
      - at most 350 ps
-     - about 240 to 340 ps (49 to 149 ps to the partition pins, 193 ps inside)
+     - about 240 to 340 ps in run 7 (49 to 149 ps to the partition pins, 193 ps inside)
      - not measured
      - not measured
      - not measured
