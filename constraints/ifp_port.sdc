@@ -113,14 +113,9 @@ if {$scan_en_free} {
 # rx_rst_n comes straight from the MAC and is asserted asynchronously in both
 # domains. It gets the partition's 35% of the core_hi period up to its
 # synchronizers and no hold check. The tester holds it inactive through shift,
-# where it is bounded at half the shift period like the other static pins.
-if {$mode eq "scan_shift"} {
-  # held through shift, half the shift period
-  set_max_delay -ignore_clock_latency 5000 -from [get_ports rx_rst_n]
-} else {
-  # asynchronous reset, 35% of core_hi
-  set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
-}
+# where the same bound applies.
+# asynchronous reset, 35% of core_hi
+set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
 # asynchronous assertion, no hold check
 set_false_path -hold -from [get_ports rx_rst_n]
 
