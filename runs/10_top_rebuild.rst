@@ -78,9 +78,11 @@ show. The mean top flop came to 639 ps and the SRAM clock pins to 559 to
 365 to 383 ps, so the partition flops (259 ps inside) sit at 624 to 642 ps,
 close to the top flops but past the 595 ps limit.
 
-Detailed routing was started on this database, against the rule of starting it
-only with timing nearly met, so that the first pass of the top reaches a GDS and
-a sign-off run.
+Detailed routing was started on this database (run 15), against the rule of
+starting it only with timing nearly met, so that the first pass of the top
+reaches a GDS and a sign-off run. Its first pass took 52 minutes on a loaded
+machine and left 17,936 violations, and it had not finished when this record
+was written.
 
 What comes next
 ===============

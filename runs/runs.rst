@@ -146,6 +146,24 @@ typical-only SRAM views and are estimates.
      - 0
      -
      - 14 setup endpoints left after repair
+   * - 15
+     - oita_ifp, detailed route (not finished)
+     - 614be6c
+     -
+     -
+     -
+     -
+     - 17,936 after the first pass
+     -
+   * - 16
+     - ifp_port, rebuild with mended constraints (not finished)
+     - d5bd098
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
