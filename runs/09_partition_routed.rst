@@ -108,7 +108,8 @@ with its delay bounded and no hold check, and the flow times ``scan_out`` as
 sign-off does. Every exception has its reason right above it, and sign-off's sdc check
 allows no bound above one core_hi period, so ``rx_rst_n`` keeps its 298.667 ps
 bound in shift too. A rebuild from synthesis with these constraints (run 16)
-was started, and had reached detailed routing when this record was written.
+was stopped in its detailed route, to land the work, so the mends have no
+layout or verdict yet.
 
 The scan shift simulation of run 11 shifted a pattern through all four chains
 (569, 1,035, 1,035 and 1,035 flops) with no error.

@@ -81,8 +81,8 @@ close to the top flops but past the 595 ps limit.
 Detailed routing was started on this database (run 15), against the rule of
 starting it only with timing nearly met, so that the first pass of the top
 reaches a GDS and a sign-off run. Its first pass took 52 minutes on a loaded
-machine and left 17,936 violations, and it had not finished when this record
-was written.
+machine and left 17,936 violations. The run was stopped in its second pass, to
+land the work, so the top has no new GDS and no sign-off run.
 
 What comes next
 ===============

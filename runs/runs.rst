@@ -147,7 +147,7 @@ typical-only SRAM views and are estimates.
      -
      - 14 setup endpoints left after repair
    * - 15
-     - oita_ifp, detailed route (not finished)
+     - oita_ifp, detailed route (stopped)
      - 614be6c
      -
      -
@@ -156,7 +156,7 @@ typical-only SRAM views and are estimates.
      - 17,936 after the first pass
      -
    * - 16
-     - ifp_port, rebuild with mended constraints (not finished)
+     - ifp_port, rebuild with mended constraints (stopped)
      - d5bd098
      -
      -

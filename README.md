@@ -57,8 +57,8 @@ Figures of the top rest on the typical-only SRAM views and are estimates.
 | reference model and bench | 11 runs, all pass; coverage checked in CI at both levels |
 | RTL | complete at full size; frozen at df9f4aa |
 | scan | 20 chains stitched by location; the shift simulation passes on the routed partition |
-| partition | routed to GDS at SLOTS = 6 (run 11); full sign-off FAIL with 24 checks passed and slack, exceptions and record failing; a rebuild with the mended constraints (run 16) was started and had not finished at this commit |
-| top | placed, clock tree and global route against the routed partition (runs 12 to 14); detailed routing (run 15) was started and had 17,936 violations after its first pass when this commit was made; no GDS and no sign-off run yet |
+| partition | routed to GDS at SLOTS = 6 (run 11); full sign-off FAIL with 24 checks passed and slack, exceptions and record failing; a rebuild with the mended constraints (run 16) was stopped in detailed routing, so the mends have no layout or verdict yet |
+| top | placed, clock tree and global route against the routed partition (runs 12 to 14); detailed routing (run 15) was stopped after its first pass, which left 17,936 violations; no GDS and no sign-off run yet |
 | sign-off | partition: one full run (run 11); top: none yet |
 | own checks | mux pulse, four-state and the partition's scan shift pass; flat timing, targets and the top's scan shift await the top's sign-off run |
 
