@@ -946,6 +946,16 @@ def config():
     for number, mac in enumerate(targets):
         port = 1 + number % 3
         run.send(port, run.frame(64, mac, known[port][1]))
+
+    # a frame of one to three words straight behind each command
+    run.quiesce()
+    for length, vid in ((4, 101), (8, 102), (12, 103)):
+        run.vlan(vid, 0x000F & ~(1 << (vid - 100)))
+        run.send(0, run.frame(length, BROADCAST, known[0][0]), gap=0, chain=True)
+    run.settle(run.vlan(104, 0x0009, chain=True))
+    for vid in range(101, 105):
+        for port in range(4):
+            run.send(port, run.frame(64, BROADCAST, known[port][2], vid=vid))
     return run
 
 
