@@ -112,10 +112,17 @@ if {$scan_en_free} {
 # receive reset
 # rx_rst_n comes straight from the MAC and is asserted asynchronously in both
 # domains. It gets the partition's 35% of the core_hi period up to its
-# synchronizers and no hold check. The tester holds it inactive through shift,
-# where the same bound applies.
-# asynchronous reset, 35% of core_hi
-set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
+# synchronizers and no hold check.
+if {$mode eq "scan_shift"} {
+  # The tester holds rx_rst_n inactive through shift, where test_mode takes it
+  # past the synchronizers to every receive reset and clock-gate enable. It is
+  # bounded at one core_hi period, the longest bound sign-off accepts, against
+  # the top's 7 ns budget for it on scan_clk.
+  set_max_delay -ignore_clock_latency 853.333 -from [get_ports rx_rst_n]
+} else {
+  # asynchronous reset, 35% of core_hi
+  set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
+}
 # asynchronous assertion, no hold check
 set_false_path -hold -from [get_ports rx_rst_n]
 

@@ -63,6 +63,12 @@ reason = "flops are swapped to scan flops and stitched by location after synthes
 [power]
 workload = "test=workload"
 
+# partition bench of the configuration word bus, whose end marker the top ignores
+[[extra_bench]]
+top = "ifp_port_config_tb"
+files = ["tb/ifp_port_config_tb.sv"]
+plusargs = ["+test=config"]
+
 # SRAM models for the top-level bench that tests the partition where it stands
 [[macro]]
 name = "fakeram_256x128"
