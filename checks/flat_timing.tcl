@@ -138,6 +138,23 @@ if {[catch {
   set ::clock_tree_built $propagated
   cd $::env(FLAT_ROOT)
   source constraints/oita_ifp.sdc
+
+  # partition crossings
+  # The receive FIFO and reset synchronizers inside each partition pass between its two clocks.
+  # Its own constraints bound those paths without clock latency and give them no hold check, and
+  # the top's constraints do not reach inside, so the same bounds are set here in both rates.
+  if {$mode ne "scan_shift"} {
+    set core_clocks [get_clocks {core_hi_clk core_lo_clk}]
+    foreach port {0 1 2 3} {
+      set receive_clock [get_clocks rx_clk_$port]
+      # synchronized crossings, one core_hi period
+      set_max_delay -ignore_clock_latency 853.333 -from $receive_clock -to $core_clocks
+      set_max_delay -ignore_clock_latency 853.333 -from $core_clocks -to $receive_clock
+      # asynchronous clocks, no hold check
+      set_false_path -hold -from $receive_clock -to $core_clocks
+      set_false_path -hold -from $core_clocks -to $receive_clock
+    }
+  }
   if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
     puts "planted $::env(FLAT_EXTRA)"
     source $::env(FLAT_EXTRA)
