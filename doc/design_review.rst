@@ -120,7 +120,8 @@ the project's own scripts and the sign-off command.
        560 ps, SRAM clock pins about 60 ps ahead of the top flops and hung on
        the register tree once it is built.
      - the flat timing run in every mode at both corners, and the skew and
-       insertion check
+       insertion check; on the routed top of run 17 both miss, with 224.2 ps of
+       skew and 696.8 ps of insertion at SS
    * - R11
      - Partitions on the die edge leave about 300 port nets without a top-level
        row for the buffer that each switching port needs, and the rx test muxes
@@ -130,7 +131,8 @@ the project's own scripts and the sign-off command.
        10 um, tapped by script, and the crossing ports' pins sit on the middle
        band.
      - the CI floorplan check (pin sides, strips, taps, channels) and the
-       sign-off electrical check
+       sign-off electrical check; in run 17 the floorplan check passes and the
+       electrical check finds 23 test and clock ports without a buffer
    * - R12
      - A partition closed with equal arrival at its two clock pins, fed 30 ps
        apart with OCV on top, times an rx-to-core path at about -36 ps flat,
@@ -138,21 +140,24 @@ the project's own scripts and the sign-off command.
      - serious
      - Each partition closes ``scan_shift`` hold with ``rx_clk`` anywhere within
        40 ps of ``core_clk``, and the top keeps the two pins within 30 ps.
-     - the flat timing run in ``scan_shift`` at FF
+     - the flat timing run in ``scan_shift`` at FF; in run 17 the pins are
+       13.6 ps apart at FF and 87.8 ps at SS, and shift hold misses by 92.7 ps
+       at FF
    * - R13
      - A pulse threshold of 426.7 ps is more than 853.333 / 2 ps, so every
        normal phase fails.
      - minor
      - Half the core_hi period less one simulator time step.
      - the clock-mux pulse test, seen to fail once on a deliberately shortened
-       phase
+       phase; it passes with 426.667 ps as the shortest pulse
    * - R14
      - SDFHx1 adds 0.073 um\ :sup:`2` a flop, so a partition sized from its
        area before the scan swap starts near 62%, not 58%.
      - minor
      - Every outline is sized from the area with each flop at its scan flop's
        size.
-     - the CI utilization check on the placed design
+     - the CI utilization check on the placed design; 58.0% and 53.0% in runs
+       16 and 17
    * - R15
      - A full FIFO has no room for the word that ends a frame cut by overflow.
      - minor

@@ -104,9 +104,13 @@ sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
 The figures are to be measured on the routed block, from the clock pin to the
-mean arrival at the registers. The block is not routed yet. The 25G slow-corner
-column holds estimates from the global route of run 14, with the routed
-partition's timing views, and the other columns are not measured yet.
+mean arrival at the registers. The 25G slow-corner column holds estimates from
+the global route of run 14, with the routed partition's timing views. The
+routed top of run 17 has not been measured at these registers. Its flat timing
+gives the spread over every core register instead, 472.7 to 696.8 ps after the
+mux at SS and up to 475.5 ps at FF in both rates, and up to 370.1 ps from
+``rx_clk_P`` at SS and 210.3 ps at FF. Those trees miss the block's own limits
+and are being rebuilt, so the table will change.
 
 .. list-table::
    :header-rows: 1

@@ -156,16 +156,26 @@ typical-only SRAM views and are estimates.
      - 17,936 after the first pass
      -
    * - 16
-     - ifp_port, rebuild with mended constraints (stopped)
-     - d5bd098
+     - ifp_port, rebuild with mended constraints, routed and signed off
+     - d5bd098, sign-off at af039c1
+     - +14.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 13,016 cells, 71%
+   * - 17
+     - oita_ifp, detailed route and GDS from the global route of run 14
+     - 614be6c
      -
      -
      -
      -
-     -
+     - 0 after 7 iterations
      -
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
-``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``.
+``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
+``11_partition_signed_off.rst``, ``12_top_routed.rst``.

@@ -10,16 +10,17 @@ gates and frame sizes, and merges VLAN membership into a 16-bit port vector.
 Every word leaves the east edge exactly 32 core cycles after it left the receive
 FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 
-![oita_ifp after placement](runs/oita_ifp_placed.png)
+![oita_ifp after routing](runs/oita_ifp_routed.png)
 
-The top after placement (run 12): partitions in grey in the corners, SRAMs in
+The top after routing (run 17): partitions in grey in the corners, SRAMs in
 blue, standard cells in green, pins in magenta.
 
-**The design is not signed off.** The partition has a routed layout and a full
-`signoff run` with a verdict (FAIL, run 11), whose misses are mended in the
-constraints but not yet rebuilt and checked. The top has been placed, given its clock
-tree and globally routed against the routed partition, and is far from timing
-closure. The open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The partition is: run 16 gave SIGNOFF PASS
+with 26 checks passed at af039c1. The top has a routed layout and GDS with the
+four partitions in it (run 17), and a full `signoff run` whose verdict is OPEN:
+22 checks pass and the seven that fail (structure, electrical, slack, lvs, ir,
+clocks, rtl) are listed in `signoff/pending`. The top's tree, port buffers and
+shift-mode hold are the main open work.
 
 RTL is frozen at df9f4aa. Later RTL changes need a reason from a report, a
 review finding or a failing test.
@@ -29,38 +30,43 @@ review finding or a failing test.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -44.4 ps (slow corner) | runs 10 and 12, 004349f |
-| core clock, 25G, after routing | worst slack >= 0 | ifp_port +13.5 ps in the flow, and sign-off fails on rx_rst_n (-117 ps recovery) and scan_out[1] (-17.8 ps); oita_ifp -198.1 ps on 14 endpoints after repair at global route (estimate) | runs 11 and 14, 2401d61 and 614be6c |
-| hold, FF | worst slack >= 0 | ifp_port +4.1 ps in the flow, sign-off hold passes; oita_ifp -70.2 ps at global route (estimate) | runs 11 and 14 |
-| core insertion from the mux | at most 595 ps | top flops at a mean of 639 ps, partition flops 624 to 642 ps, at global route (open, estimate) | run 14, 614be6c |
-| core skew across the hierarchy | at most 100 ps | 130 ps between two flops of one path at global route (open, estimate) | run 14, 614be6c |
-| scan-shift rx_clk to core_clk at each partition | within 30 ps | 0.4 to 7.0 ps after the tree at SS (estimate); FF not yet measured | run 13, 614be6c |
+| core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp -224.9 ps on 688 endpoints (open, estimate) | runs 16 and 17, af039c1 |
+| hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp -57.7 ps at FF in both rates and -151.9 ps in shift (open, estimate) | runs 16 and 17, af039c1 |
+| core insertion from the mux | at most 595 ps | 696.8 ps at SS, 475.5 ps at FF, flat (open, estimate) | run 17, flat timing |
+| core skew across the hierarchy | at most 100 ps | 224.2 ps at SS, 182.6 ps at FF, flat (open, estimate) | run 17, flat timing |
+| rx insertion and skew | at most 350 ps and 80 ps | 370.1 ps (open) and 9.1 ps at SS, flat | run 17, flat timing |
+| scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 87.8 ps at SS and 13.6 ps at FF, flat (open) | run 17, flat timing |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
-| top size, own logic | about 16,000 cells | 44,375 (open) | run 1, de967da |
-| starting utilization | 58% partition, 53% top | 58.0%, 53.0% | runs 10 and 12, 004349f |
-| outline aspect | height 1.25 x width | 1.250, 1.250 | runs 2 and 3, de967da |
-| SLVT share | at most 25% of cells | 6.5%, 6.5% | runs 2 and 3, de967da |
-| frame interval, saturation | at most 16 core cycles | 16 | bench, df9f4aa |
-| latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, df9f4aa |
-| clock-mux pulses | none under 426.6655 ps in 2,000 switches | shortest 426.667 ps | mux pulse test, 614be6c |
-| control outputs after reset | never unknown | 0 unknown in 400 cycles | four-state check, 614be6c |
-| scan chains of the routed partition | every chain shifts a pattern end to end | 4 of 4 chains, 0 errors | scan shift check, run 11 |
-| bench | every run passes | 11 of 11 at both levels | df9f4aa |
-| line and branch coverage | at least 90% | ifp_port 99.1% and 97.1%, oita_ifp 99.3% and 97.8% | coverage check, ca871a4 |
+| top size, own logic | about 16,000 cells | 42,262 synthesized, buffers and ties aside (open) | run 17, targets script |
+| starting utilization | 58% partition, 53% top | 58.0%, 53.0% | runs 16 and 17, targets script |
+| outline aspect | height 1.25 x width | 1.250, 1.250 | runs 16 and 17, targets script |
+| channels between hard objects | under 10 um | 8.50 um | run 17, targets script |
+| SLVT share | at most 25% of cells | 10.6% partition, 7.7% top, 9.1% over the whole block | runs 16 and 17, targets script |
+| static IR drop | 1% partition, 2% top | 0.32% partition; top 2.43% (open, estimate) | runs 16 and 17, sign-off |
+| frame interval, saturation | at most 16 core cycles | 16 | bench, af039c1 |
+| latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, af039c1 |
+| clock-mux pulses | none under 426.6655 ps in 2,000 switches | shortest 426.667 ps | mux pulse test, af039c1 |
+| control outputs after reset | never unknown | 0 unknown in 400 cycles | four-state check, af039c1 |
+| scan chains of the routed layout | every chain shifts a pattern end to end | 4 of 4 in the partition, 20 of 20 at the top, 0 errors | scan shift check, runs 16 and 17 |
+| bench | every run passes | 11 of 11 at both levels, and the partition's configuration bench | af039c1 |
+| line and branch coverage | at least 90% | ifp_port 99.1% and 97.1%, oita_ifp 99.3% and 97.8% | coverage check, af039c1 |
 
 Figures of the top rest on the typical-only SRAM views and are estimates.
+Flat timing reads both levels' final netlists and sign-off parasitics in one
+session, with the partitions' own crossing bounds.
 
 ## Status
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
-| reference model and bench | 11 runs, all pass; coverage checked in CI at both levels |
+| reference model and bench | 11 runs at the top and a configuration-bus bench at the partition, all pass; coverage checked in CI at both levels |
 | RTL | complete at full size; frozen at df9f4aa |
-| scan | 20 chains stitched by location; the shift simulation passes on the routed partition |
-| partition | routed to GDS at SLOTS = 6 (run 11); full sign-off FAIL with 24 checks passed and slack, exceptions and record failing; a rebuild with the mended constraints (run 16) was stopped in detailed routing, so the mends have no layout or verdict yet |
-| top | placed, clock tree and global route against the routed partition (runs 12 to 14); detailed routing (run 15) was stopped after its first pass, which left 17,936 violations; no GDS and no sign-off run yet |
-| sign-off | partition: one full run (run 11); top: none yet |
-| own checks | mux pulse, four-state and the partition's scan shift pass; flat timing, targets and the top's scan shift await the top's sign-off run |
+| scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
+| partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1 |
+| top | routed to GDS from the global route of run 14 (run 17); sign-off OPEN with seven checks failing, each listed in `signoff/pending` |
+| own checks | mux pulse, four-state and both scan shifts pass; flat timing and the targets script run on the routed layouts and fail on the top's tree, hold and drop, as listed in `signoff/pending` |
+| scan stitching | a fix for the undriven buffers of run 17 is committed and has been run only through the top's global placement |
 
 ## Building
 
@@ -89,6 +95,11 @@ the model and the scripts.
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
 - The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. A scratch estimate before placement gave -9 ps on that path; it was not among the worst paths of runs 12 to 14.
 - With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
-- The top's clock tree uses BUFx24 at every level and spends most of the 595 ps limit before the leaves, and at global route two branches of it differ by 130 ps on one path (run 14). The long branch to the partitions has 250 to 357 ps of slew at their pins at the placement estimate.
+- The top's clock tree uses BUFx24 at every level and spends most of the 595 ps limit before the leaves. After routing the core flops reach 696.8 ps at SS and two branches differ by up to 224.2 ps across the hierarchy (run 17, flat timing).
 - The placement estimate misses the top's detours round the central column of SRAMs, so its slack reads some 450 ps better than global routing (runs 12 and 14).
-- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree and routing, and 6 for the top's placement.
+- The top was routed from a global route that missed setup by 198 ps, against the rule of routing only near zero slack, so that the first pass reaches a GDS and a sign-off verdict (run 17).
+- The top's hold repair runs in the flow's mode only, so shift-mode paths from `scan_in` and `core_rst_n` miss hold by up to 151.9 ps, and the test and clock ports have no buffers (run 17).
+- The top's layout predates the fix to scan stitching, so 12 buffers on the partitions' scan outputs have no driver in it.
+- Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
+- Surviving mutants without a better test yet, all within the mutant check's bar: at the partition, the learn permission of a slot allocated in the cycle of a port register write and the start marker of an aborted word (two more invert the reset value of the slot generation bit, which no response can observe); at the top, nine, in the gate unit's fetch state, the FDB clear row, the merge's response vector, the request queue head, the aging probe, the arbiter's bank enable and first port, the issue stage's configuration grant and an answer FIFO entry.
+- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree and routing, 7 for the detailed route of run 16, and 6 for the top's placement.
