@@ -153,9 +153,11 @@ foreach inst [$block getInsts] {
       $pin connect $port_net
     }
 
+    # Placement may have put a string of buffers on the way to the port. The pin is compared
+    # with the net at its head, or moving it would leave the rest of the string undriven.
     set port_net [[$block findBTerm scan_out\[$index\]] getNet]
     set driver [driver_of $port_net]
-    if {$driver != "NULL" && [is_buffer [$driver getInst]]} {
+    while {$driver != "NULL" && [is_buffer [$driver getInst]]} {
       set port_net [[[$driver getInst] findITerm A] getNet]
       set driver [driver_of $port_net]
     }
