@@ -42,8 +42,12 @@ goals). Seven failed:
    fail tree/func_25g: core_hi_clk, core_lo_clk: drives 2 registers with no tree between
    fail registers: 56 of 9875 registers' next states differ from the RTL: u_meter.s2_committed[0], ...
 
-Every failure was then listed in ``signoff/pending`` and the run repeated, for
-a verdict of OPEN with the same figures.
+Every failure was then listed in ``signoff/pending`` and the run repeated at
+10ba4ed, with the same figures:
+
+::
+
+   SIGNOFF OPEN oita_ifp (not signed off): 22 passed; open: rtl, structure, ir, lvs, slack, clocks, electrical
 
 Causes
 ======
