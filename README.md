@@ -15,7 +15,7 @@ FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 The top after routing (run 17): partitions in grey in the corners, SRAMs in
 blue, standard cells in green, pins in magenta.
 
-**The design is not signed off.** The partition is: run 16 gave SIGNOFF PASS
+**The design is not signed off.** The partition is signed off: run 16 gave SIGNOFF PASS
 with 26 checks passed at af039c1. The top has a routed layout and GDS with the
 four partitions in it (run 17), and a full `signoff run` whose verdict is OPEN:
 22 checks pass and the seven that fail (structure, electrical, slack, lvs, ir,
