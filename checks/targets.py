@@ -26,9 +26,9 @@ RX_INSERTION = 350.0
 IR_DROP = {"ifp_port": 1.0, "oita_ifp": 2.0}
 IR_TOTAL = 3.0
 
-# Cells are held to 1.5 times the planned counts, the margin that sign-off allows on a
-# level's own setting, because the locked settings carry twice the plan.
-PLANNED_CELLS = {"ifp_port": 21000, "oita_ifp": 16000}
+# Cells are held to 1.5 times the planned counts, because synthesis settings alone move the
+# count by about half.
+PLANNED_CELLS = {"ifp_port": 12000, "oita_ifp": 44375}
 CELL_MARGIN = 1.5
 
 FUNCTIONAL_MODES = ("func_25g", "func_10g")

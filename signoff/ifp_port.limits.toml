@@ -1,7 +1,7 @@
 # Oita-IFP port partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 24000
 
 [limits]
 ir_drop_pct = 1.0
@@ -46,3 +46,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline from 58% starting utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3560.0

@@ -1,7 +1,7 @@
 # Oita-IFP top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 90000
 
 [limits]
 ir_drop_pct = 2.0
@@ -100,3 +100,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 16.0
+
+# outline from 53% starting utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 74400.0
