@@ -232,7 +232,7 @@ module ifp_meter_unit
   logic [8:1] stage_producer;
   logic [6:1] stage_state_write;
   logic [7:0] stage_meter [8:1];
-  logic [15:0] stage_timestamp [8:2];
+  logic [8:2][15:0] stage_timestamp;
   logic [23:0] stage_committed [8:5];
   logic [23:0] stage_excess [8:7];
 
