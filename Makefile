@@ -192,15 +192,85 @@ layout: views-ifp_port final-oita_ifp
 signoff: layout
 	checks/signoff_all.sh
 
-# hand-off views of both levels, copied from the flow's results
-HANDOFF = $(CURDIR)/build/handoff
+# hand-off views of both levels
+# PORT_FINAL and TOP_FINAL can point at a copy of the final results, to build the views apart
+# from the flow.
+.PHONY: handoff-views pin-order
 
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_MODES = func_25g func_10g scan_shift
+HANDOFF_CORNERS = slow typ fast
+PORT_FINAL = $(PORT_ECO_RESULTS)
+TOP_FINAL = $(TOP_RESULTS)
+PORT_HANDOFF = $(HANDOFF)/ifp_port
+TOP_HANDOFF = $(HANDOFF)/oita_ifp
+
+handoff_files = $(addprefix $(HANDOFF)/$1/$1,.odb .gds .v .spef .lef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
+corner_of = $(lastword $(subst _, ,$1))
+mode_of = $(patsubst %_$(call corner_of,$1),%,$1)
+
+# The views are built in a second make, once the layout is complete, so that the final results
+# exist when their rules are read.
 handoff: layout
-	mkdir -p $(HANDOFF)/ifp_port $(HANDOFF)/oita_ifp
-	cp $(addprefix $(PORT_ECO_RESULTS)/6_final,.gds .v .spef .sdc) $(HANDOFF)/ifp_port/
-	cp $(PORT_RESULTS)/ifp_port.lef $(PORT_RESULTS)/ifp_port_slow.lib $(PORT_RESULTS)/ifp_port_typ.lib $(PORT_RESULTS)/ifp_port_fast.lib $(HANDOFF)/ifp_port/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/oita_ifp/
-	cp constraints/oita_ifp.sdc constraints/ifp_port.sdc $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(call handoff_files,ifp_port) $(call handoff_files,oita_ifp)
+	checks/handoff_files.sh $(HANDOFF)
+
+# partition views
+$(PORT_HANDOFF)/ifp_port.%: $(PORT_FINAL)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PORT_HANDOFF)/ifp_port.lef: $(PORT_FINAL)/6_final.odb flow/scripts/handoff_lef.tcl
+	mkdir -p $(@D)
+	$(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  HANDOFF_SOURCE=$(PORT_FINAL) HANDOFF_VIEW=$@
+
+$(PORT_HANDOFF)/ifp_port_%.lib: $(addprefix $(PORT_FINAL)/6_final,.odb .spef) flow/scripts/handoff_liberty.tcl $(PORT_SDC)
+	mkdir -p $(@D)
+	$(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  HANDOFF_SOURCE=$(PORT_FINAL) HANDOFF_VIEW=$@ WRITE_VIEWS=1 \
+	  SIGNOFF_MODE=$(call mode_of,$*) CORNERS=$(call corner_of,$*)
+
+$(PORT_HANDOFF)/ifp_port_%.sdc: $(addprefix $(PORT_FINAL)/6_final,.odb .spef) flow/scripts/handoff_constraints.tcl $(PORT_SDC)
+	mkdir -p $(@D)
+	$(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_constraints.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  HANDOFF_SOURCE=$(PORT_FINAL) HANDOFF_VIEW=$@ SIGNOFF_MODE=$*
+
+# top views, each timed with the partition's view of the same mode
+$(TOP_HANDOFF)/oita_ifp.%: $(TOP_FINAL)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/oita_ifp.lef: $(TOP_FINAL)/6_final.odb flow/scripts/handoff_lef.tcl
+	mkdir -p $(@D)
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  HANDOFF_SOURCE=$(TOP_FINAL) HANDOFF_VIEW=$@
+
+# Only the session's own corner is read, so each list gets the partition's view of that corner.
+# The top's configuration has no typical corner, and the platform's list for it is named here.
+$(TOP_HANDOFF)/oita_ifp_%.lib: $(addprefix $(TOP_FINAL)/6_final,.odb .spef) $(PORT_HANDOFF)/ifp_port_%.lib \
+  flow/scripts/handoff_liberty.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  HANDOFF_SOURCE=$(TOP_FINAL) HANDOFF_VIEW=$@ WRITE_VIEWS=1 \
+	  SIGNOFF_MODE=$(call mode_of,$*) CORNERS=$(call corner_of,$*) \
+	  PARTITION_SLOW_LIBS=$(PORT_HANDOFF)/ifp_port_$*.lib PARTITION_FAST_LIBS=$(PORT_HANDOFF)/ifp_port_$*.lib \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(PORT_HANDOFF)/ifp_port_$*.lib'
+
+$(TOP_HANDOFF)/oita_ifp_%.sdc: $(addprefix $(TOP_FINAL)/6_final,.odb .spef) \
+  $(PORT_HANDOFF)/ifp_port_%_slow.lib $(PORT_HANDOFF)/ifp_port_%_fast.lib flow/scripts/handoff_constraints.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_constraints.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  HANDOFF_SOURCE=$(TOP_FINAL) HANDOFF_VIEW=$@ SIGNOFF_MODE=$* \
+	  PARTITION_SLOW_LIBS=$(PORT_HANDOFF)/ifp_port_$*_slow.lib PARTITION_FAST_LIBS=$(PORT_HANDOFF)/ifp_port_$*_fast.lib
+
+# pin order of both levels, from the hand-off LEF
+pin-order: $(PORT_HANDOFF)/ifp_port.lef $(TOP_HANDOFF)/oita_ifp.lef
+	python3 scripts/pin_order.py --lef $(PORT_HANDOFF)/ifp_port.lef --out doc/pin_order_ifp_port.rst
+	python3 scripts/pin_order.py --lef $(TOP_HANDOFF)/oita_ifp.lef --out doc/pin_order_oita_ifp.rst
 
 # trial global route and trial trees on the placed top, to judge a change before the real stages
 .PHONY: grt-probe-oita_ifp cts-probe-oita_ifp

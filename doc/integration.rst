@@ -36,7 +36,9 @@ Pins
      -
 
 The west pins of ports 1 and 2 and the east pins of ports 0 and 3 lie on the
-die's middle band. The exact pin positions are those of the LEF in the hand-off.
+die's middle band. The position, layer and order of every signal pin of the top
+are listed in *oita_ifp pin order*. Those of the partition are listed in
+*ifp_port pin order*.
 
 
 Port budgets
@@ -103,14 +105,8 @@ the west and north port registers. A MAC that launches its data on the edge it
 sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
-The figures are to be measured on the routed block, from the clock pin to the
-mean arrival at the registers. The 25G slow-corner column holds estimates from
-the global route of run 14, with the routed partition's timing views. The
-routed top of run 17 has not been measured at these registers. Its flat timing
-gives the spread over every core register instead, 472.7 to 696.8 ps after the
-mux at SS and up to 475.5 ps at FF in both rates, and up to 370.1 ps from
-``rx_clk_P`` at SS and 210.3 ps at FF. Those trees miss the block's own limits
-and are being rebuilt, so the table will change.
+The arrival figures are measured on the routed top, from the clock pin to the
+mean arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -122,60 +118,277 @@ and are being rebuilt, so the table will change.
      - 25G, FF
      - 10G, SS
      - 10G, FF
-   * - east port registers, from ``core_hi_clk`` or ``core_lo_clk``
+   * - east port registers, from ``core_hi_clk`` (25G) or ``core_lo_clk``
+       (10G)
      - about 570 ps after the mux
-     - about 630 ps (365 to 383 ps to the partition pins, 259 ps inside)
-     - not measured
-     - not measured
-     - not measured
-   * - ``tod`` register, from ``core_hi_clk`` or ``core_lo_clk``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``tod`` register, from ``core_hi_clk`` (25G) or ``core_lo_clk`` (10G)
      - about 560 ps after the mux
-     - about 639 ps (mean of the top's flops)
-     - not measured
-     - not measured
-     - not measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
    * - west port registers, from ``rx_clk_P``
      - at most 350 ps
-     - about 240 to 340 ps in run 7 (49 to 149 ps to the partition pins, 193 ps inside)
-     - not measured
-     - not measured
-     - not measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
 
 
-Power-up and resets
-===================
+Power-up and configuration
+==========================
 
-SRAM contents are random at power-up, and forwarding enable resets to 0, so every
-frame is dropped until the host has set up the tables. Port 0 accepts
-configuration frames throughout. The sequence is:
+SRAM contents are random at power-up, and forwarding enable resets to 0, so
+every frame is dropped until the host has cleared and set up the tables. Port 0
+accepts configuration frames whatever forwarding enable and the port registers
+say. The sequence is:
 
-#. Start ``core_hi_clk``, ``core_lo_clk`` and the MAC clocks with every reset
-   low, ``test_mode`` = 0 and ``core_clk_sel`` set for the rate.
-#. Hold every reset low for at least 8 cycles of its own clock.
-#. Release ``core_rst_n`` and the ``rx_rst_n_P``, in any order.
-#. Send a clear command (table 8) on port 0 and wait 4,096 core cycles after its
-   last word has left the east edge.
-#. Write the VLAN table, static FDB entries, stream filters, meters, gate lists,
-   gate registers, port registers and aging step.
-#. Set forwarding enable (global register 0x0000, bit 0).
+#. Drive ``test_mode`` = 0, ``core_clk_sel`` for the rate (0 for 25G, 1 for
+   10G) and every reset low, and start ``core_hi_clk``, ``core_lo_clk`` and the
+   MAC clocks. Both PLL outputs must run, because the mux flops have no reset
+   and each branch's enable is cleared only by its own clock.
+#. Hold ``core_rst_n`` low for at least 16 ``core_lo_clk`` cycles (20.48 ns)
+   after both PLL outputs are stable. The mux settles within three falling
+   edges of each PLL clock (7.04 ns at most), which leaves at least 8 core
+   cycles of reset on a clean clock. Hold each ``rx_rst_n_P`` low for at least
+   8 cycles of its stable ``rx_clk_P``.
+#. Release ``core_rst_n`` and the ``rx_rst_n_P`` in any order. Each port takes
+   frames from the cycle given under Resets below.
+#. Send a clear command (table 8) on port 0 and wait 4,096 core cycles after
+   its last word has left the east edge. A command that arrives during the
+   clear is discarded without notice.
+#. Write the VLAN table, static FDB entries, stream filters, meter parameters
+   and gate control lists, then the gate registers, the port registers and the
+   aging step. Gate lists go before the gate registers, because an enabled
+   gate fetches its next entry ahead, and only a write to its control or base
+   time makes it fetch again from entry 0.
+#. Set forwarding enable (global register 0x0000, bit 0) last. Until then
+   every frame is dropped with reason 1 and no source is learned, so no frame
+   is forwarded from a half-written table.
 
-A core reset alone keeps the SRAM contents but returns the global and port
-registers to their reset values. The host then repeats steps 5 and 6 for the
-registers. Frames in flight at a core reset leave the east edge without a last
-word, so the queue manager must discard its open frames on the same reset. An rx
-reset ends that port's open frame with an errored last word, which the queue
-manager treats as any errored frame.
+After a core reset alone the host repeats steps 5 and 6 for the global and port
+registers only. If the core reset came during a clear, the clear was stopped
+part way, and the host starts again from step 4. An rx reset needs no
+configuration.
+
+
+Resets
+======
+
+There is one reset for the core domain, ``core_rst_n``, and one for each
+receive domain, ``rx_rst_n_P``. Each is asserted asynchronously and released
+through a synchronizer of two flops with asynchronous reset and a third flop
+without reset, whose output drives the synchronous resets of its domain.
+``test_mode`` = 1 bypasses every synchronizer. Each receive FIFO sees both
+resets in both of its domains, so it is held empty while either is low.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Input
+     - Synchronizer
+     - Clock
+     - Drives
+   * - ``core_rst_n``
+     - ``u_core_reset_sync`` in the top
+     - core clock at the mux output
+     - the top's units through two flops, and each partition through two flops
+       in the top and one at the partition's input
+   * - partition core reset
+     - ``u_portP/u_rx_fifo/u_core_reset``
+     - ``rx_clk_P``
+     - the FIFO writer of port P
+   * - ``rx_rst_n_P``
+     - ``u_portP/u_rx_fifo/u_rx_reset``
+     - ``rx_clk_P``
+     - the FIFO writer of port P
+   * - ``rx_rst_n_P``
+     - ``u_portP/u_rx_fifo/u_rx_reset_core``
+     - core clock
+     - the FIFO reader of port P
+
+No port accepts a transfer while the logic behind it is in reset. The cycle
+counts below are read from the RTL and count rising edges from the change at
+the pin. On release, each synchronizer takes one more edge when the input
+rises within the recovery window of its first flop. The first word taken
+after a release is always a start of frame (``rx_sop_P``), and the rest of a
+frame that began earlier is dropped.
+
+.. list-table:: Reset timing at the ports
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - After the fall
+     - After the rise
+   * - ``rx_rst_n_P``
+     - The writer of port P takes a word at the 1st ``rx_clk_P`` edge and none
+       from the 2nd. The reader stops after the 2nd core edge and ends an open
+       frame with an errored last word.
+     - The first word taken is the one at the 4th ``rx_clk_P`` edge. The reader
+       restarts a few core cycles later, once it has seen the writer held and
+       released, and takes the stored words in order.
+   * - ``core_rst_n``
+     - The top's units are in reset after the 3rd core edge and the
+       partitions' logic after the 4th. Every writer takes no word from the 2nd
+       ``rx_clk_P`` edge after that.
+     - The top's units leave reset after the 5th core edge and the partitions'
+       logic after the 6th. The first word taken is the one at the 4th
+       ``rx_clk_P`` edge after the 6th core edge.
+
+When both resets are released, the later release counts. Every count lies
+within the window of the *Oita-IFP interface*, section Resets at the ports.
+The bench runs ``reset_core`` and ``reset_rx`` assert each reset alone in
+mid-traffic and start a frame on the port in the first receive cycle after
+release. They accept that frame whole or not at all, so they do not check the
+counts above to the cycle.
+
+A core reset alone keeps the SRAM contents. It empties all four receive FIFOs,
+clears the slots, the lookup pipelines, the learning queue and the meter and
+gate engines, stops a running clear, and returns the global and port registers
+to their reset values, so forwarding is disabled. Frames in flight leave the
+east edge without a last word, and the east outputs stay 0 until frames arrive
+after release. The queue manager must therefore discard its open frames on the
+same reset.
+
+An rx reset alone affects only port P. Its open frame ends with an errored last
+word, which the queue manager treats as any errored frame, and the frame's slot
+is freed. A configuration frame cut this way on port 0 is discarded. Tables and
+registers are unchanged. The full list of effects is in the *Oita-IFP
+specification*, section Resets.
 
 
 Changing the rate
 =================
 
-``core_clk_sel`` is asynchronous and goes straight to the glitch-free core mux.
-The mux stops the old clock within a few of its falling edges and starts the new
-one a few falling edges of the new clock later, with no pulse shorter than half
-a core_hi period (426.667 ps) in between. Traffic is stopped first, because the
-east budgets, the queue manager's timing and the MAC rates all change with the
-mode. The sequence is:
+Core clock mux
+--------------
+
+``core_clk_sel`` is asynchronous and goes straight to the core clock mux
+``u_core_clock_mux``. Each branch has a request gate and two enable flops on the
+falling edge of its own clock, and its clock passes through an AND cell into an
+OR cell that merges the two branches. A branch requests only while
+``core_clk_sel`` selects it and the other branch's enable is low, so it is
+enabled only after the other has stopped. An enable changes only while its own
+clock is low, so the last high phase of the old clock and the first of the new
+one are whole. The steps below are read from the mux's RTL.
+
+.. list-table:: Switching steps
+   :header-rows: 1
+   :widths: 6 46 24 24
+
+   * - Step
+     - Event
+     - ``core_hi_clk`` to ``core_lo_clk`` (``core_clk_sel`` 0 to 1)
+     - ``core_lo_clk`` to ``core_hi_clk`` (``core_clk_sel`` 1 to 0)
+   * - 1
+     - ``core_clk_sel`` changes. The running branch's request falls at once.
+       The other branch's request stays low while the running branch's enable
+       is high.
+     - no edge
+     - no edge
+   * - 2
+     - The running branch's first flop (``u_stage_hi`` or ``u_stage_lo``)
+       takes the request.
+     - next falling edge of ``core_hi_clk``
+     - next falling edge of ``core_lo_clk``
+   * - 3
+     - The running branch's enable (``u_enable_hi`` or ``u_enable_lo``) falls
+       with its clock low. The mux output stays low from here.
+     - 1 more falling edge of ``core_hi_clk``
+     - 1 more falling edge of ``core_lo_clk``
+   * - 4
+     - The new branch's request rises, and its first flop takes it.
+     - next falling edge of ``core_lo_clk``
+     - next falling edge of ``core_hi_clk``
+   * - 5
+     - The new branch's enable rises with its clock low.
+     - 1 more falling edge of ``core_lo_clk``
+     - 1 more falling edge of ``core_hi_clk``
+   * - 6
+     - The first rising edge of the new clock leaves the mux.
+     - half a ``core_lo_clk`` period (640 ps)
+     - half a ``core_hi_clk`` period (426.7 ps)
+   * - 7
+     - That edge reaches the core flops.
+     - core insertion delay, measured on the routed top
+     - core insertion delay, measured on the routed top
+
+Steps 2 and 4 cross into a clock domain, and each can take one more falling
+edge when its input changes within the setup window of the flop or the flop
+resolves late. Without cell delays, the totals at the mux output are these.
+
+.. list-table:: Switching time at the mux output
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - To ``core_lo_clk``
+     - To ``core_hi_clk``
+   * - falling edges, steps 2 to 5
+     - 2 of ``core_hi_clk``, then 2 of ``core_lo_clk``
+     - 2 of ``core_lo_clk``, then 2 of ``core_hi_clk``
+   * - change to the first new rising edge
+     - 2.77 to 4.91 ns
+     - 2.56 to 4.69 ns
+   * - the same, with one more edge in steps 2 and 4
+     - at most 7.04 ns
+     - at most 6.83 ns
+   * - output held low between the clocks
+     - 1.92 to 3.20 ns (1.5 to 2.5 ``core_lo_clk`` periods)
+     - 1.28 to 2.13 ns (1.5 to 2.5 ``core_hi_clk`` periods)
+
+A late flop in step 4 lengthens the low gap by one period of the new clock.
+Every pulse on the core tree during a switch is therefore a normal phase of one
+of the two clocks or the low gap, which is longer than any phase. No core
+register sees an edge between the last old edge and the first new one.
+
+Conditions during a switch
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Requirement
+   * - ``core_clk_sel``
+     - Glitch-free (driven from a register) and held steady for at least 16
+       ``core_lo_clk`` cycles (20.48 ns) after each change. A change back
+       before the new enable has risen can find the new branch's first flop
+       already set, so both enables can be high together and the merged clock
+       then carries pulses shorter than either phase. The mux's own assertion
+       fails in that case.
+   * - ``core_hi_clk``, ``core_lo_clk``
+     - Both run at their own frequency from before the change until the wait
+       has passed. The old clock must give the falling edges that clear its
+       enable, or the new branch is never enabled and the tree gets no clock.
+       The new clock must be stable when it is selected, because its first high
+       phase goes straight to the tree. Outside a switch and after power-up, the
+       unselected clock may stop, since its request is low and its AND cell is
+       closed.
+   * - ``core_rst_n``
+     - Not needed for a switch, and may stay high or low throughout. The mux
+       flops have no reset. A reset asserted during a switch takes effect on the
+       first edges of the new clock, because the synchronizer's output flop
+       needs a clock edge.
+   * - ``test_mode``
+     - 0 throughout.
+   * - ``rx_clk_P``
+     - May change rate. A MAC clock that can glitch while it does so is covered
+       by holding ``rx_rst_n_P`` low, as in the sequence below.
+   * - traffic
+     - Stopped at every MAC, with no configuration frame, because the east
+       budgets, the queue manager's timing and the MAC rates all change with the
+       mode.
+
+Sequence
+--------
 
 #. Stop frames at every MAC, and send no configuration frame.
 #. Wait until the last frame has left the east edge of every port, and then at
@@ -184,50 +397,158 @@ mode. The sequence is:
 #. If a MAC clock can glitch while it changes rate, hold that port's
    ``rx_rst_n_P`` low from here to step 6.
 #. Change ``core_clk_sel`` (0 for 25G, 1 for 10G).
-#. Wait at least 16 ``core_lo_clk`` cycles (20.48 ns).
-#. Move the MACs and the queue manager to the new mode, release any rx reset
-   held in step 3, and resume traffic.
+#. Wait at least 16 ``core_lo_clk`` cycles (20.48 ns) with ``core_clk_sel``
+   steady and both PLL clocks running.
+#. Move the MACs and the queue manager to the new mode. Release any rx reset
+   held in step 3 once its clock has run cleanly for at least 8 cycles, and
+   resume traffic.
 
 Tables and registers keep their contents across the change. The aging scanner,
 the gate engines and the meters are paced by time of day, so they need no
-adjustment.
+adjustment. The bench run ``clock_switch`` stops traffic, switches to 10G and
+back, and checks the traffic before and after each switch.
+
+Pulse test
+----------
+
+The pulse test (``make mux-pulse``) simulates the mux alone in Icarus Verilog
+with the project's zero-delay cell models. It makes 1,000 switches each way
+between free-running clocks of unrelated phase, 12.0 to 52.5 ns apart, and
+fails on any output pulse shorter than half a ``core_hi_clk`` period less one
+time step (426.6655 ps). A second pass cuts one ``core_hi_clk`` high phase to
+half and must fail. It was run at e66db95 with Icarus Verilog 13.0, and the mux
+RTL and the test there are unchanged since the RTL freeze at df9f4aa. The
+normal pass printed:
+
+.. code-block:: text
+
+   switches to core_lo 1000, to core_hi 1000
+   shortest high pulse 426.667 ps, shortest low pulse 426.667 ps, limit 426.6655 ps
+   MUX PASS
+
+The pass with the cut phase printed:
+
+.. code-block:: text
+
+   switches to core_lo 1000, to core_hi 1000
+   shortest high pulse 213.333 ps, shortest low pulse 426.667 ps, limit 426.6655 ps
+   MUX FAIL pulse shorter than 426.666 ps
+
+The shortest pulse of the normal pass is a normal ``core_hi_clk`` phase, so no
+switch shortened a phase. The test leaves out what its models and schedule
+cannot show: a late synchronizer flop, a change of ``core_clk_sel`` during a
+switch, and the cell and wire delays of the two branches, whose match on the
+layout comes from the timing of the routed top.
+
+
+Power and IR drop
+=================
+
+The power and static IR-drop figures come from the routed top, at SS with the
+activity of the bench's sustained workload run. Each SRAM is counted at 2 mW.
+The IR-drop limit of 3% per rail is shared between the levels, since their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Measured
+   * - total power of the block, ``func_25g``
+     -
+     - to be measured
+   * - total power of the block, ``func_10g``
+     -
+     - to be measured
+   * - static IR drop inside a partition
+     - 1% of each rail
+     - to be measured
+   * - static IR drop in the top
+     - 2% of each rail
+     - to be measured
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final routed databases into
-``build/handoff/``.
+``make handoff`` builds the layout of both levels and then every view from the
+final routed databases, into ``build/handoff/ifp_port/`` and
+``build/handoff/oita_ifp/``. It ends with a check that lists every expected file
+with its size and fails when one is missing or empty. LEVEL is ``ifp_port`` or
+``oita_ifp``, MODE is ``func_25g``, ``func_10g`` or ``scan_shift``, and CORNER
+is ``slow``, ``typ`` or ``fast`` for the kit's SS, TT and FF libraries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 14 34 52
 
    * - View
      - Files
      - Contents
-   * - GDS
-     - ``oita_ifp.gds``
-     - top with the four partitions and the SRAMs merged
-   * - LEF
-     - ``oita_ifp.lef``
-     - abstract with pins and blockages
-   * - Liberty
-     - ``oita_ifp_MODE_CORNER.lib``
-     - timing model for each mode (``func_25g``, ``func_10g``, ``scan_shift``)
-       at SS and FF
-   * - netlist
-     - ``oita_ifp.v``, ``ifp_port.v``
-     - final netlists of the top and of the partition
-   * - SPEF
-     - ``oita_ifp_CORNER.spef``, ``ifp_port_CORNER.spef``
-     - parasitics at SS and FF
-   * - SDC
-     - ``oita_ifp_MODE.sdc``
-     - constraints for each of the three modes
    * - database
-     - ``oita_ifp.odb``, ``ifp_port.odb``
-     - routed OpenROAD databases of both levels
+     - ``LEVEL.odb``
+     - routed OpenROAD database
+   * - GDS
+     - ``LEVEL.gds``
+     - layout, with the four partitions merged into the top's, whose SRAM cells
+       are empty because the kit's SRAMs have no layout
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract with signal pins, the ``VDD`` and ``VSS`` pins and
+       obstructions
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``
+     - timing model of one mode at one corner
+   * - netlist
+     - ``LEVEL.v``
+     - final netlist, without physical-only cells
+   * - SPEF
+     - ``LEVEL.spef``
+     - parasitics of the routed layout
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - constraints of one mode, in ps and fF
 
-The block's timing rests on the typical-only SRAM views with a 10% derate, so
-its slack on paths through an SRAM is an estimate.
+Each Liberty view is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded the fast view gets the slow
+clock-to-output and hides hold misses. The constraints are read without a
+driving cell on the clock ports, which the timing model would otherwise add to
+every arc. A view holds the arcs of its own mode only, so the top's core arcs
+are related to ``core_hi_clk`` at 25G, to ``core_lo_clk`` at 10G and to
+``scan_clk`` in shift. The top's views are timed with the partition's view of
+the same mode and corner.
+
+The SDC files are the constraints as the timer reads them for each mode, written
+back by OpenROAD with the clocks propagated. The flow's own mode, in which
+``scan_en`` is left free for hold repair, is not among them. Each port budget
+counts from the clock pin of one register, given as ``-reference_pin``, whose
+clock arrival is the nearest to the mean over the registers at both SS and FF.
+
+The ASAP7 extraction rules hold a single corner, so one SPEF of each level
+serves every timing corner.
+
+
+Known limits
+============
+
+- The block is not signed off. The partition passes sign-off (run 16), but the
+  top's sign-off is open, and the hand-off views come from its best routed
+  database.
+- The SRAM Liberty views are typical only and carry a 10% derate, so every
+  timing, power and IR-drop figure that rests on them is an estimate. The kit's
+  register-file model has the wrong ports, and simulation uses a model with the
+  macro's name and pins instead.
+- On the routed top of run 17 the core tree misses its limits of 595 ps
+  insertion and 100 ps skew, and shift-mode hold misses on paths from
+  ``scan_in`` and ``core_rst_n``. The test and clock ports have no buffers
+  there.
+- The host cannot read the tables back. A command that arrives during a clear
+  is discarded without notice.
+- The learning queue drops requests when it is full, the higher ports first,
+  and learning is ignored while forwarding is disabled or a clear runs.
+- Aging follows its step exactly only for a step of 2 core cycles or more on an
+  idle bank, and of 8 core cycles or more at full load. Under heavier load the
+  visits run late, so stations live longer than programmed.
+- Gate intervals under 64 ns are not followed exactly.

@@ -84,7 +84,8 @@ the model and the scripts.
 | `make place-ifp_port`, `make place-oita_ifp` | each level through placement |
 | `make layout` | both levels to GDS, with the partition's timing views |
 | `make signoff` | `make layout`, then `signoff run` on both levels and the project's own checks |
-| `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF and SDC to `build/handoff` |
+| `make handoff` | `make layout`, then the database, GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode, of both levels in `build/handoff`, and a check that none is missing or empty |
+| `make pin-order` | regenerates the pin-order tables in `doc/` from the hand-off LEF |
 | `make mux-pulse`, `make four-state` | two of the project's own checks |
 | `make grt-probe-oita_ifp`, `make cts-probe-oita_ifp` | a trial global route, or a trial tree (`CTS_PROBE_ARGS`), on the placed top, to judge a change before the real stages |
 
