@@ -164,17 +164,38 @@ ci:
 # top clock tree, routing and layout
 .PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp
 
-$(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl)
+$(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
 
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC)
+# After the tree, setup and hold are repaired in each mode in a session of its own, then every
+# mode is checked again.
+MODE_REPAIR = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_repair.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) flow/scripts/mode_repair.tcl $(TOP_SDC)
 	$(TOP) do-cts
+	for mode in func_25g func_10g scan_shift; do \
+	  $(MODE_REPAIR) MODE_DB=4_cts.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=4_repair_$$mode || exit 1; \
+	done
+	for mode in func_25g func_10g scan_shift; do \
+	  $(MODE_REPAIR) MODE_DB=4_cts.odb REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=4_check_$$mode || exit 1; \
+	done
 
 cts-oita_ifp: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP) do-route
+# Global routing repairs in the flow's mode, then each mode is repaired and checked again as
+# after the tree, before detailed routing starts.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP) do-grt
+	for mode in func_25g func_10g scan_shift; do \
+	  $(MODE_REPAIR) MODE_DB=5_1_grt.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=5_repair_$$mode || exit 1; \
+	done
+	for mode in func_25g func_10g scan_shift; do \
+	  $(MODE_REPAIR) MODE_DB=5_1_grt.odb REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=5_check_$$mode || exit 1; \
+	done
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route-oita_ifp: $(TOP_RESULTS)/5_route.odb
 
@@ -280,6 +301,9 @@ CTS_PROBE_CLOCK_WIRE ?=
 
 grt-probe-oita_ifp:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe PROBE_DB=3_place.odb
+	openroad -python -exit scripts/congestion_picture.py --db $(TOP_RESULTS)/3_place.odb \
+	  --guides $(TOP_WORK)/reports/asap7/oita_ifp/base/probe/route.guide \
+	  --out $(TOP_WORK)/reports/asap7/oita_ifp/base/probe/congestion.png
 
 cts-probe-oita_ifp:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_probe.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME) \

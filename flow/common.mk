@@ -2,7 +2,7 @@ export PLATFORM = asap7
 export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
 export WORK_HOME = $(PROJECT_ROOT)/build/flow/$(DESIGN_NAME)
-export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 # sources
 RTL_PACKAGE = $(PROJECT_ROOT)/rtl/ifp_pkg.sv

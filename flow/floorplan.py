@@ -302,42 +302,85 @@ def top(design):
     plan.add("port2", ports[2], east_x, south_y, "MX")
     plan.add("port3", ports[3], STRIP, south_y, "MX")
 
-    # band walls: pins face the logic columns on either side
-    wide_width, wide_height = design.size(roles["fdb"][0].getMaster())
+    # VLAN pair at the west and east edges of the band, pins toward the middle
+    band_low = south_y + port_height
+    band_high = north_y
+    band_middle = (band_low + band_high) / 2
     vlan_width, vlan_height = design.size(roles["vlan"][0].getMaster())
-    band_y = snap(height / 2 - wide_height / 2, GRID_Y)
+    vlan_y = snap(band_middle - vlan_height / 2, GRID_Y)
+    if vlan_y < band_low or vlan_y + vlan_height > band_high:
+        sys.exit("floorplan: the band between the partitions is too short for the vlan pair")
+    vlan_east = snap_down(width - STRIP - vlan_width, GRID_X)
+    plan.add("vlan0", roles["vlan"][0], STRIP, vlan_y, "MY")
+    plan.add("vlan1", roles["vlan"][1], vlan_east, vlan_y, "R0")
     centre = width / 2
-    vlan_west = snap_down(centre - GAP / 2 - vlan_width, GRID_X)
-    vlan_east = vlan_west + vlan_width + GAP
-    west_wall = snap((STRIP + wide_width + vlan_west) / 2 - wide_width - GAP / 2, GRID_X)
-    east_wall = snap(width - west_wall - 2 * wide_width - GAP, GRID_X)
-    plan.add("fdb0", roles["fdb"][0], STRIP, band_y, "MY")
-    plan.add("fdb1", roles["fdb"][1], west_wall, band_y, "R0")
-    plan.add("sf0", roles["sf"][0], west_wall + wide_width + GAP, band_y, "MY")
-    plan.add("sf1", roles["sf"][1], east_wall, band_y, "R0")
-    plan.add("fdb2", roles["fdb"][2], east_wall + wide_width + GAP, band_y, "MY")
-    plan.add("fdb3", roles["fdb"][3], width - STRIP - wide_width, band_y, "R0")
-    columns = [west_wall - STRIP - wide_width, vlan_west - west_wall - 2 * wide_width - GAP]
-    if min(columns) < CHANNEL_LIMIT:
-        sys.exit(f"floorplan: the band is too narrow, its logic columns are {columns} um")
-    plan.figures["logic_columns"] = [round(column, 3) for column in columns]
-
-    # central column: meter wall on the south edge, vlan pair above it, gate list on the north edge
+    bank_width, bank_height = design.size(roles["fdb"][0].getMaster())
     state_width, state_height = design.size(roles["meter_state"][0].getMaster())
     gate_width, gate_height = design.size(roles["gate_list"][0].getMaster())
-    meter_x = snap(centre - (wide_width + GAP + state_width) / 2, GRID_X)
-    plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "R0")
-    plan.add("meter_state0", roles["meter_state"][0], meter_x + wide_width + GAP, MARGIN_Y, "MY")
-    plan.add("meter_state1", roles["meter_state"][1], meter_x + wide_width + GAP,
-             MARGIN_Y + state_height + GAP, "MY")
-    vlan_y = snap(MARGIN_Y + wide_height + GAP, GRID_Y)
-    plan.add("vlan0", roles["vlan"][0], vlan_west, vlan_y, "R0")
-    plan.add("vlan1", roles["vlan"][1], vlan_east, vlan_y, "MY")
-    gate_x = snap(centre - gate_width / 2, GRID_X)
-    gate_y = height - MARGIN_Y - gate_height
-    plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
-    if vlan_y + vlan_height > gate_y:
-        sys.exit("floorplan: the central column is too short for the vlan pair and the gate list")
+    arrangement = os.environ.get("TOP_ARRANGEMENT", "row")
+    plan.figures["arrangement"] = arrangement
+
+    if arrangement == "row":
+        # one row of facing bank pairs across the middle of the band
+        pair_channel = 16.416
+        pairs = [("fdb0", "fdb", 0, "fdb1", "fdb", 1), ("sf0", "sf", 0, "sf1", "sf", 1),
+                 ("fdb2", "fdb", 2, "fdb3", "fdb", 3)]
+        row_width = 3 * (2 * bank_width + pair_channel) + 2 * GAP
+        x = snap(centre - row_width / 2, GRID_X)
+        row_y = snap(band_middle - bank_height / 2, GRID_Y)
+        for west_role, west_group, west_index, east_role, east_group, east_index in pairs:
+            plan.add(west_role, roles[west_group][west_index], x, row_y, "MY")
+            plan.add(east_role, roles[east_group][east_index], x + bank_width + pair_channel, row_y, "R0")
+            x += 2 * bank_width + pair_channel + GAP
+        columns = [snap(centre - row_width / 2, GRID_X) - STRIP - vlan_width, vlan_east - (x - GAP)]
+        meter_x = snap(centre - (bank_width + GAP + state_width) / 2, GRID_X)
+        plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "R0")
+        plan.add("meter_state0", roles["meter_state"][0], meter_x + bank_width + GAP, MARGIN_Y, "MY")
+        plan.add("meter_state1", roles["meter_state"][1], meter_x + bank_width + GAP,
+                 MARGIN_Y + state_height + GAP, "MY")
+        gate_x = snap(centre - gate_width / 2, GRID_X)
+        gate_y = height - MARGIN_Y - gate_height
+        plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
+        tod_range = (centre - 48.0, gate_x - 2.0)
+        clock_x = meter_x - 14.0
+        meter_east = meter_x + bank_width + GAP + state_width
+        scan_range = (meter_east + 4.0, meter_east + 34.0)
+        clock_range = (clock_x - 12.0, clock_x + 12.0)
+    elif arrangement == "edges":
+        # banks between the partitions at the north and south edges, stream filters beside the vlan pair
+        pair_channel = 20.304
+        inner_west = STRIP + port_width
+        inner_east = east_x
+        column = 12.96
+        bank_y = snap_down(height - MARGIN_Y - bank_height, GRID_Y)
+        x = snap(inner_west + column, GRID_X)
+        plan.add("fdb0", roles["fdb"][0], x, bank_y, "MY")
+        plan.add("fdb1", roles["fdb"][1], x + bank_width + pair_channel, bank_y, "R0")
+        gate_x = snap_down(inner_east - GAP - gate_width, GRID_X)
+        gate_y = height - MARGIN_Y - gate_height
+        plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
+        tod_range = (x + 2 * bank_width + pair_channel + 4.0, gate_x - 2.0)
+        columns = [x - inner_west, gate_x - (x + 2 * bank_width + pair_channel)]
+        plan.add("fdb2", roles["fdb"][2], x, MARGIN_Y, "MX")
+        plan.add("fdb3", roles["fdb"][3], x + bank_width + pair_channel, MARGIN_Y, "MX")
+        state_x = snap_down(inner_east - GAP - state_width, GRID_X)
+        meter_x = snap_down(state_x - 12.96 - bank_width, GRID_X)
+        plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "MY")
+        plan.add("meter_state0", roles["meter_state"][0], state_x, MARGIN_Y, "R0")
+        plan.add("meter_state1", roles["meter_state"][1], state_x, MARGIN_Y + state_height + GAP, "R0")
+        columns.append(meter_x - (x + 2 * bank_width + pair_channel))
+        sf_y = snap(band_middle - bank_height / 2, GRID_Y)
+        plan.add("sf0", roles["sf"][0], snap(STRIP + vlan_width + pair_channel, GRID_X), sf_y, "R0")
+        plan.add("sf1", roles["sf"][1], snap_down(vlan_east - pair_channel - bank_width, GRID_X), sf_y, "MY")
+        south_free = x + 2 * bank_width + pair_channel
+        clock_x = (south_free + meter_x) / 2
+        clock_range = (south_free + 1.0, meter_x - 1.0)
+        scan_range = (inner_west + 1.0, x - 1.0)
+    else:
+        sys.exit(f"floorplan: unknown arrangement {arrangement}")
+    if min(columns) < CHANNEL_LIMIT:
+        sys.exit(f"floorplan: a logic column is under {CHANNEL_LIMIT} um: {columns}")
+    plan.figures["logic_columns"] = [round(column, 3) for column in columns]
 
     # pins: ports 1 and 2 cross on the band at the west edge, 0 and 3 at the east edge
     half = height / 2
@@ -351,14 +394,12 @@ def top(design):
         low, high = east_ranges[port]
         names = [name for name in bus_names(design, ["tx_"]) if name.split("[")[0].endswith(f"_{port}")]
         plan.pin_group("right", low + 1.0, high - 1.0, names)
-    plan.pin_group("top", centre - 48.0, gate_x - 2.0, bus_names(design, ["tod"]))
+    plan.pin_group("top", tod_range[0], tod_range[1], bus_names(design, ["tod"]))
     clock_pins = ["core_hi_clk", "core_lo_clk", "core_clk_sel", "core_rst_n", "scan_clk", "test_mode"]
-    clock_x = meter_x - 14.0
     plan.fixed_pins.append(("core_hi_clk", "M5", snap(clock_x - 3.0, 0.048) + 0.012, 0.0))
     plan.fixed_pins.append(("core_lo_clk", "M5", snap(clock_x + 3.0, 0.048) + 0.012, 0.0))
-    plan.pin_group("bottom", clock_x - 12.0, clock_x + 12.0, clock_pins[2:] + ["scan_en"])
-    meter_east = meter_x + wide_width + GAP + state_width
-    plan.pin_group("bottom", meter_east + 4.0, meter_east + 34.0, bus_names(design, ["scan_in", "scan_out"]))
+    plan.pin_group("bottom", clock_range[0], clock_range[1], clock_pins[2:] + ["scan_en"])
+    plan.pin_group("bottom", scan_range[0], scan_range[1], bus_names(design, ["scan_in", "scan_out"]))
     plan.figures["clock_mux"] = [round(clock_x, 3), 1.08]
     plan.figures["pin_sides"] = {"left": ["rx_*"], "right": ["tx_*"], "top": ["tod*"],
                                  "bottom": clock_pins + ["scan_*"]}

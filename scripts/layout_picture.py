@@ -109,4 +109,5 @@ def main():
     print(f"{arguments.out}: {picture.width} x {picture.height} pixels from {arguments.db}")
 
 
-main()
+if __name__ == "__main__":
+    main()

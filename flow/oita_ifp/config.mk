@@ -29,7 +29,7 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/top_constraints.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/scripts/top_constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/top_place_repair.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/top_global_place.tcl
 
 # Inflation gains about 0.1% a round once the congestion estimate is near 1.1, so
 # the routability loop stops there.

@@ -12,6 +12,30 @@ set block [ord::get_db_block]
 set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set dbu [$block getDbUnitsPerMicron]
 
+# PLL and select port buffers
+# The glitch-free mux clocks its enable flops from the PLL ports, so each port gets a matched
+# buffer ahead of both the flop and the gate, placed mirrored about the mux centre.
+proc port_buffer {block port cell} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${port}_buffer]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered
+  return $inst
+}
+
+set buffers {}
+foreach port {core_hi_clk core_lo_clk} {
+  dict set buffers $port [port_buffer $block $port BUFx4f_ASAP7_75t_R]
+}
+set select_buffer [port_buffer $block core_clk_sel BUFx2_ASAP7_75t_R]
+global_connect
+
 # occupied sites by row
 set ::occupied {}
 foreach inst [$block getInsts] {
@@ -156,3 +180,17 @@ foreach partition $partitions {
   }
   utl::report "Placed [llength $cells] rx clock cells beside [$partition getName]/rx_clk"
 }
+
+# PLL and select port buffers, placed
+set buffer_y [expr {round($base_y * $dbu) + [dict size $pairs] * $row_height}]
+foreach {port side} {core_hi_clk -1 core_lo_clk 1} {
+  set inst [dict get $buffers $port]
+  set width [[$inst getMaster] getWidth]
+  if {$side < 0} {
+    place_cell $inst [expr {$centre - $gap - $width}] $buffer_y -1
+  } else {
+    place_cell $inst [expr {$centre + $gap}] $buffer_y 1
+  }
+}
+place_cell $select_buffer $centre [expr {$buffer_y + $row_height}] 1
+utl::report "Placed the PLL and select port buffers"

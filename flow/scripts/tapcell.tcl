@@ -1,6 +1,9 @@
+# Row pieces under 5 um, cut off by macros' halos in narrow gaps, are dropped, because they are
+# too short for a tap and would only take fill without one.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 tapcell \
   -distance 25 \
+  -row_min_width 5 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
