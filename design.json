@@ -128,7 +128,8 @@
       "+test=fill",
       "+test=meter_gate",
       "+test=config",
-      "+test=clock_switch"
+      "+test=clock_switch",
+      "+test=queues"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,7 +160,10 @@ West edge
 ---------
 
 A MAC presents one 64-bit word per ``rx_clk_P`` cycle with ``rx_valid_P``
-asserted. Byte 0 of a word (first on the wire) is in bits 63:56 and byte 7 in
+asserted, in consecutive cycles from ``rx_sop_P`` to ``rx_eop_P``, and may pause
+only between frames. A pause inside a frame is outside this interface, because a
+frame whose third word comes more than about 25 core cycles after its first
+misses its lookup window and leaves with a late descriptor. Byte 0 of a word (first on the wire) is in bits 63:56 and byte 7 in
 bits 7:0. The frame length counts every byte from DA to FCS and must be at most
 16,383. There is no backpressure.
 

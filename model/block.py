@@ -289,6 +289,7 @@ class Block:
         frame.model["descriptor"] = descriptor(vector, drop, reason, hit, handle or 0, priority)
         frame.model["vid"] = vid
         frame.model["config"] = config
+        frame.model["learning"] = self.learning[port] and self.port_enable[port]
         frame.model["meter"] = entry.meter if hit and entry.meter_enable else None
         frame.model["max_size"] = entry.max_size if hit else 0
         if drop and frame.length >= MIN_FRAME_BYTES and frame.model["meter"] is not None:
@@ -314,7 +315,7 @@ class Block:
         discard = int(runt or colour == RED or bool(oversize))
         frame.model["status"] = status_word(colour, oversize, int(frame.error), discard)
 
-        learn = (self.learning[port] and self.port_enable[port] and not frame.error and not runt
+        learn = (frame.model["learning"] and not frame.error and not runt
                  and not is_group(frame.sa) and not frame.model["config"])
         if learn and self.applies(frame, frame.windows["learn"]):
             self.schedule(self.variant.pick(frame.windows["learn"], self.variant.write, port), "learn", frame)

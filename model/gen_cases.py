@@ -790,17 +790,27 @@ def meter_gate():
                 run.send(port, run.frame(120, gated, anchors[port][1], vid=1, pcp=3), at=start, gap=0)
                 run.send(port, run.frame(120, gated, anchors[port][1], vid=1, pcp=3), gap=0)
 
-    # a list write gets through while four gates with 1 ns entries fetch without pause
+    # gate 7 restarted on entries of 150 ns, which it must follow exactly while four gates with
+    # 1 ns entries fetch without pause, before and after a list write gets through
+    brief = 150
+    run.gate_list(7, [gate_entry(False, brief), gate_entry(True, brief, ipv=6)])
+    brief_base = tod_start + int(run.apply_time()) + 3000
+    run.global_register(0x0017, brief_base % TOD_WRAP)
     for gate in (0, 1, 3, 6):
         run.gate_list(gate, [gate_entry(True, 1), gate_entry(False, 1)])
     for gate in (0, 1, 3, 6):
-        run.global_register(0x0008 + gate, 0x20 | 1)
-    run.settle(run.configure(TABLE_GATE_LIST, (7 << 5) | 1, gate_entry(True, 900, ipv=3)))
-    paced_base = TOD_WRAP - 2000
-    cycles_done = (tod_start + int(run.now()) - paced_base) % TOD_WRAP // 1600
-    for offset in (1150, 1950, 2750):
-        tod = paced_base + 1600 * (cycles_done + 1) + offset
-        run.send(2, run.frame(90, paced, anchors[2][1], vid=1, pcp=2), at=sim_time(tod))
+        last = run.global_register(0x0008 + gate, 0x20 | 1)
+    run.settle(last)
+
+    def brief_checks():
+        done = max(0, (tod_start + int(run.now()) - brief_base) // (2 * brief) + 1)
+        for number in range(8):
+            tod = brief_base + brief * (2 * done + number) + brief // 2
+            run.send(2, run.frame(90, paced, anchors[2][1], vid=1, pcp=2), at=sim_time(tod))
+
+    brief_checks()
+    run.settle(run.configure(TABLE_GATE_LIST, (7 << 5) | 1, gate_entry(True, brief, ipv=3)))
+    brief_checks()
     return run
 
 
@@ -959,6 +969,42 @@ def config():
     return run
 
 
+def queues():
+    run = Run("queues", seed=113)
+    run.setup()
+    known = stations(run, 4)
+    run.learn_stations(known)
+
+    # 32-byte frames from MACs a little faster than the fifo's reader, so that every port asks for
+    # a lookup every 8 cycles and port 3's fdb answers wait behind its stream-filter reads. The
+    # starts put the four requests of a round in one cycle for the bench's clock phases. A 64-byte
+    # frame on port 2, then one on port 1, then port 0's next command each skip the request of the
+    # port served last in the round, which leaves port 3 last.
+    run.set_rx_period((1.700, 1.7001, 1.6999, 1.7002))
+    start = run.align(extra=20.0)
+    starts = (0.0, 0.0, 21.0, 231.0)
+    longer = {2: 45, 1: 50}
+    for port in range(4):
+        run.idle_until(start + starts[port], [port])
+        for number in range(130):
+            if port == 0 and number % 3 == 2:
+                key = sf_key(run.mac(), 1, 0)
+                frame = run.stream(sf_handles(key)[0], stream_word(key), chain=number > 0)
+            else:
+                da = known[(port + 1 + number % 3) % 4][number % 4]
+                frame = run.frame(64 if longer.get(port) == number else 32, da, known[port][number % 4])
+                run.send(port, frame, gap=0, chain=number > 0)
+            # the model cannot time requests from a fifo that backs up, so the bench measures their spacing
+            frame.fate = "may_any"
+            frame.latency = False
+            frame.queued = 12
+    run.quiesce()
+    run.set_rx_period(RX_PERIOD["25g"])
+    for port in range(4):
+        traffic(run, port, known, 4, longest=300)
+    return run
+
+
 def clock_switch():
     run = Run("clock_switch", seed=112)
     run.setup()
@@ -992,6 +1038,7 @@ RUNS = {
     "meter_gate": meter_gate,
     "config": config,
     "clock_switch": clock_switch,
+    "queues": queues,
 }
 
 

@@ -69,6 +69,13 @@ top = "ifp_port_config_tb"
 files = ["tb/ifp_port_config_tb.sv"]
 plusargs = ["+test=config"]
 
+# partition bench of the slots: stale responses, learning fixed when the header is captured, and receive
+# resets at every phase of a 10G receive cycle
+[[extra_bench]]
+top = "ifp_port_slots_tb"
+files = ["tb/ifp_port_slots_tb.sv"]
+plusargs = ["+test=generation", "+test=learning", "+test=abort"]
+
 # SRAM models for the top-level bench that tests the partition where it stands
 [[macro]]
 name = "fakeram_256x128"

@@ -4,7 +4,7 @@
 set -e
 cd "$(dirname "$0")/.."
 out="${BENCH_OUT:-build/bench}"
-tests="${TESTS:-workload saturation rate10g contention reset_core reset_rx fdb fill meter_gate config clock_switch}"
+tests="${TESTS:-workload saturation rate10g contention reset_core reset_rx fdb fill meter_gate config clock_switch queues}"
 
 python3 model/gen_cases.py
 

@@ -60,7 +60,7 @@ session, with the partitions' own crossing bounds.
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
-| reference model and bench | 11 runs at the top and a configuration-bus bench at the partition, all pass; coverage checked in CI at both levels |
+| reference model and bench | 12 runs at the top, and benches of the configuration bus and of the slots at the partition, all pass; coverage checked in CI at both levels |
 | RTL | complete at full size; frozen at df9f4aa |
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
 | partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1 |
@@ -102,5 +102,7 @@ the model and the scripts.
 - The top's hold repair runs in the flow's mode only, so shift-mode paths from `scan_in` and `core_rst_n` miss hold by up to 151.9 ps, and the test and clock ports have no buffers (run 17).
 - The top's layout predates the fix to scan stitching, so 12 buffers on the partitions' scan outputs have no driver in it.
 - Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
-- Surviving mutants without a better test yet, all within the mutant check's bar: at the partition, the learn permission of a slot allocated in the cycle of a port register write and the start marker of an aborted word (two more invert the reset value of the slot generation bit, which no response can observe); at the top, nine, in the gate unit's fetch state, the FDB clear row, the merge's response vector, the request queue head, the aging probe, the arbiter's bank enable and first port, the issue stage's configuration grant and an answer FIFO entry.
+- Eight mutants survive the mutant check, within its bar, and none of them changes an outcome that the interface fixes. At the partition, a lost abort term would let the errored word that closes a frame cut by a receive reset take a start marker from the FIFO entry under the reader. A MAC presents a frame's words in consecutive receive cycles, so that entry already holds the frame's next word when the reset stops the reader, about three core cycles after it falls.
+- Four of the top's survivors change nothing at the ports. The FDB clear visits its rows in another order, which the interface leaves free, and the merge clears one bit of its response vector in cycles without a response. The aging scanner makes one more probe as it stops, and its times are reloaded before a restart uses them. The FDB banks read an unused row when idle.
+- Three more of the top's survivors move work only within the windows that the interface allows. A stream-filter write may take the issue stage at once rather than in a free cycle or after 12, which delays one lookup by a cycle at most, and the FDB arbiter may start its rotation only at ports 0 and 1, which still serves four lookups on one bank in four cycles. The request-queue head mutant needs a request to wait the full 8 cycles in its queue, which only a forced stream-filter write in a round of four requests can cause, and a write from a configuration frame on port 0 always finds the free cycle that port 0's own 16-word frame leaves.
 - `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree and routing, 7 for the detailed route of run 16, and 6 for the top's placement.
