@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was confirmed against the plan and the kit's views, and the plan
 was fixed. R1 to R16 come from the first review. R17 to R20 come from a second
-review of the fixed plan.
+review of the fixed plan. R21 to R28 come from a review of the top floorplan and
+clock trees that replaced the central SRAM column (run 18), given only the
+requirements, those sections of the plan and the kit's SRAM and cell views.
 
 Bench runs are named by their plusargs (``+test=NAME``). The other checks are
 the project's own scripts and the sign-off command.
@@ -208,3 +210,75 @@ the project's own scripts and the sign-off command.
        make the measured insertion delay, by mode and corner, a condition on the
        connected block's clock tree.
      - the sign-off timing check of the port budgets, and the integration notes
+   * - R21
+     - The east outputs launch from partition flops near 548 ps after the mux
+       and must arrive 341 ps before the next edge, which leaves nothing for
+       clock-to-output and wire if the output delay counts from the clock port.
+     - serious
+     - No change. The port budgets count from the mean clock arrival at the port
+       registers (R20), so the tree's insertion is common to the block and the
+       queue manager, whose tree the integration notes bind to the measured
+       arrival.
+     - the sign-off timing check of the port budgets on the routed top
+   * - R22
+     - In ``scan_shift`` a partition's ``rx_clk`` and ``core_clk`` pins share
+       only the ``scan_clk`` port, so 5% on-chip variation on two 300 ps paths
+       opens about 60 ps between them, beyond the 40 ps each partition closes
+       hold for.
+     - serious
+     - Each rx test mux takes its scan input from the partition's core branch one
+       stage ahead of the ``core_clk`` pin, so that the two pins share all but
+       their last stages.
+     - flat timing in ``scan_shift`` (pin match and hold) on the routed top
+   * - R23
+     - The insertion table (500 ps at the flops, 240 ps at the partition pins)
+       disagrees with the padding rule and the 548 ps trial, and the root test
+       mux might not be inside the trial.
+     - minor
+     - The limit of 595 ps counts from the mux output, after its test mux, and
+       the trial ran on the real mux. The table now gives about 550 ps at the
+       flops and 290 ps at the partition pins.
+     - the tree's sink report (``cts_sinks.txt``) and flat timing
+   * - R24
+     - The MAC clocks of ports 1 and 2 cross about 225 um to their rx test
+       muxes, which costs 150 to 170 ps of the 176 ps left after the
+       partition's 174 ps inside.
+     - serious
+     - Each MAC clock runs through a placed chain of BUFx12f, and its insertion
+       is measured after the tree. If it misses, the two clock pins move to the
+       ends of their port ranges nearest their partitions.
+     - the tree's sink report and flat timing (rx insertion)
+   * - R25
+     - Chain buffers placed every 50 um along a straight path land on the north
+       and south FDB banks and on a stream-filter bank.
+     - serious
+     - Every chain point is moved off hard objects with a 2 um margin, and the
+       core branches turn 26 um inside the band, clear of the banks that reach
+       into it.
+     - the tree run's legal placement (``check_placement``)
+   * - R26
+     - The outline text mixes die and core sizes, and the planned cell counts
+       differ from the requirements' 21,000 and 16,000.
+     - minor
+     - The text gives die sizes and the derivation table core sizes, and the
+       corrected plans (12,000 and 44,375) are explained under Levels and sizes.
+     - document only
+   * - R27
+     - The placement text puts the VLAN banks in the strips, the meter unit in
+       the clock-mux gap, and does not say that the meter state banks are
+       stacked.
+     - minor
+     - The VLAN banks are inset by the strip like the partitions, the meter
+       unit is placed in the 13 um column between its SRAMs, and the state
+       banks are stacked.
+     - document only
+   * - R28
+     - The FDB banks' address pins are at their far ends, about 145 um from the
+       die centre, twice the read-data leg.
+     - minor
+     - No change for now. The address leg is timed by the flow, and the worst
+       path of the trial global route is elsewhere (an enable into the learning
+       queue, -28.7 ps). If it binds, the address is registered beside each
+       bank, an RTL change with the run as its reason.
+     - the global-route probe of run 18 and the worst paths after routing
+

@@ -144,7 +144,8 @@ at every root (the core mux and the four receive roots) selects ``scan_clk``.
      - 10 ns
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
-hold. TT is used only for power figures. The setup uncertainty is 3% of each
+hold. Power is reported at SS, as the locked limits set it, and TT serves only
+the partition's typical timing view. The setup uncertainty is 3% of each
 period and the hold uncertainty is 8 ps. At most 25% of the cells may be SLVT.
 Each mode selects its clock by case analysis on ``test_mode`` and on the outputs
 of the mux's enable registers.
@@ -152,9 +153,9 @@ of the mux's enable registers.
 The core mux has two enable synchronizers, each two flops on the falling edge
 of its own clock, and gates each clock with an AND cell of the same type before
 an OR cell merges them. A branch is enabled only after the other has stopped,
-so the merged clock has no pulse shorter than a phase of either input.
-``core_clk_sel`` is asynchronous, and a switch is made only with traffic
-quiesced, as the integration notes describe.
+so the merged clock has no pulse shorter than a phase of either input, provided
+``core_clk_sel`` stays steady through the switch. ``core_clk_sel`` is
+asynchronous, and a switch is made only with traffic quiesced, as the integration notes describe.
 
 In ``scan_shift`` both clock ports of a partition carry ``scan_clk`` and are
 timed as one clock, so the asynchronous rx-to-core paths are checked for hold.
@@ -442,8 +443,11 @@ Outlines
 Every outline is 1.25 times as tall as it is wide. A partition's core is its cell
 area over 0.58, and the top's core is its own cells, the SRAMs and the four
 partition outlines over 0.53. The cell area counts each flop at the area of the
-scan flop that replaces it. The derivation below gives partitions of about
-66 x 82 um and a die of about 251 x 313 um.
+scan flop that replaces it. From the first synthesis this gives partition
+outlines of 53.136 x 66.420 um and a die of 242.784 x 303.480 um, each with a
+core inset 0.432 um in x and 0.54 um in y (3,529 and 73,680 um\ :sup:`2`,
+within the outline goals of 3,560 and 74,400 um\ :sup:`2`). The outline is not
+grown to ease closure.
 
 Placement
 ---------
@@ -475,20 +479,71 @@ east edge, and its lookup and configuration pins on its south edge with
 ``core_clk`` at the middle. In both orientations the south edge faces the die's
 middle band.
 
-The middle band and the central column between the partitions hold the top logic
-and the SRAMs. The arbiters and the result merge sit at the die centre. The four
-FDB banks and the two stream-filter banks lie along the band beside them with
-their pin edges toward the logic. The two VLAN SRAMs, 167 um tall, stand upright
-in the central column with their address ends toward the arbiters and their read
-ends toward the merge. The gate engines and the ``tod`` input register are placed at
-the north end of the central column, and the clock muxes at its south end. No
-macro is rotated. A macro is mirrored where that turns its pin edge toward the
-logic it serves, because every pin of a fakeram is on one edge.
+The SRAMs stand at the edges of the top region, so that the band between the
+partitions is free of hard objects from the stream-filter banks inward. The
+lookup issue stage, the bank arbiters, the FDB maintenance engine and the result
+merge are placed there, where the partitions' lookup pins and the banks' read
+pins meet. A horizontal route can cross an SRAM on M6 alone, because the SRAMs
+block M1 to M4 and M5 and M7 run north to south, so no SRAM stands across the
+band's west-to-east traffic except at the die edges.
 
-Each partition is inset from its west or east die edge by a strip of rows under
-10 um wide, tapped by script. The strip holds the port buffers and that port's
-rx test mux. All other gaps between hard objects (partitions and SRAMs) are
-under 10 um and carry no standard cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 12 24
+
+   * - SRAMs
+     - Place
+     - Orientation
+     - Pins face
+   * - VLAN banks 0 and 1
+     - west and east die edges, between the partitions
+     - MY, R0
+     - the band
+   * - stream-filter banks 0 and 1
+     - in the band, 20.3 um inside each VLAN bank
+     - R0, MY
+     - the VLAN bank's pins
+   * - FDB banks 0 and 1
+     - north edge between the north partitions, 20.3 um apart
+     - MY, R0
+     - each other
+   * - gate list
+     - north edge, beside ``u_port1``
+     - R0
+     - west
+   * - FDB banks 2 and 3
+     - south edge between the south partitions, 20.3 um apart
+     - MX, MX
+     - west
+   * - meter parameters and state
+     - south edge, beside ``u_port2``, 13 um apart
+     - MY, R0
+     - each other
+
+The FDB banks are 84 um tall and reach 17.6 um into the band from the north and
+south regions. Their read data pins are at the band's side (the lower end of
+the north banks, and the upper end of the south banks, which are mirrored north
+to south for it), so each lookup's two candidate rows reach the compare logic
+within about 70 um of the die centre. The VLAN, gate and meter tables are read
+once a frame and sit beside the units that read them: the gate engines below
+the gate list next to the ``tod`` pins, and the meter unit in the 13 um column
+between the meter parameter bank and the two state banks, which are stacked
+(67.2 um). The core clock mux stands at the die centre,
+about 170 um from each partition's ``core_clk`` pin, because a branch from the
+south edge to the north partitions took about 380 ps before their own 259 ps
+(run 19). No macro is
+rotated. A macro is mirrored where that turns its pin edge toward the logic it
+serves, because every pin of a fakeram is on one edge.
+
+Each partition is inset from its west or east die edge by a strip of rows 8.2 um
+wide, tapped by script, and the VLAN banks are inset by the same strips. The
+strip holds the port buffers and the rx test muxes of ``u_port0`` and
+``u_port3``. The rx test muxes of ``u_port1`` and ``u_port2`` stand beside their
+partitions' west edges, next to the ``rx_clk`` pins. Logic columns between
+hard objects are at least 10 um wide (12.96 um between the west partitions and
+the north and south FDB banks). Every other gap between hard objects is under
+10 um, is blocked, and has no rows, since row pieces under 5 um are removed
+before tapping.
 
 Pins
 ----
@@ -514,15 +569,20 @@ Pins
      -
 
 The west pins of ports 1 and 2 and the east pins of ports 0 and 3 sit on the
-middle band, so their buses cross the die there on M6 and M7, buffered in the
-top region.
+middle band, so their buses cross a VLAN bank on M6 and then the band, buffered
+in the top region. The ``tod`` pins lie between FDB bank 1 and the gate list,
+the clock and test pins in the gap between FDB bank 3 and the meter parameter
+bank, and the scan pins between ``u_port3`` and FDB bank 2.
 
 Power and routing
 -----------------
 
 A partition has rails on M1 and M2, straps on M4 and M5, and its supply pins on
 M5. The top adds straps on M5, M6 and M7, joins the partitions and the SRAMs
-(supply pins on M4) from above, and is fed from M7. Partitions route on M1 to
+(supply pins on M4) from above, and is fed from M7. Each SRAM draws its current
+through the straps that cross it, so the SRAMs get M5 straps of their own at
+half the core pitch (2.7 um) and nearly twice the width (0.216 um), tied to the
+M6 straps. Partitions route on M1 to
 M5, the top on M1 to M7.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
@@ -532,46 +592,71 @@ their drops add. A partition is held to 1% and the top to 2%.
 Clock trees
 ===========
 
-The core tree has targets by sink type, measured from the core mux output.
+Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
+chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate
+and its enable flops, so that both PLL inputs see the same cells. The mux output drives two things. Its own net is the root of
+the register tree, which the tree builder builds for the top's flops with a
+BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
+the top flops at a mean of 548 ps with BUFx12f below the root, against 588 ps
+with BUFx24 at every level. Once that tree is built, a branch root (BUFx24)
+beside the mux feeds four chains of BUFx24, one to each partition's ``core_clk``
+pin, placed by script every 80 um along a path that turns 26 um inside the band,
+clear of the banks that reach into it.
+
+A partition's flops sit 259 ps (its slow view's clock latency) behind its
+``core_clk`` pin. The later of the mean top flop and the latest partition's
+flops sets the balance point, and either the register tree's root or each
+partition's pin is padded with BUFx2 until it is within 15 ps of that point.
+The SRAM clock pins are kept off the tree builder's macro tree and are hung on
+the register tree afterwards, on the buffer within 80 um whose arrival is
+nearest 60 ps ahead of the mean top flop, which relieves the hold of their
+inputs.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
-   * - Sinks
+   * - Sinks, from the core mux output at SS
      - Insertion delay
      - Skew
-   * - partition ``core_clk`` pins
-     - about 300 ps
-     -
-   * - partition flops (270 ps inside)
-     - about 570 ps
-     -
    * - top flops
-     - about 560 ps
+     - about 550 ps
+     -
+   * - partition ``core_clk`` pins (259 ps inside)
+     - about 290 ps
+     -
+   * - partition flops
+     - about 550 ps
      -
    * - SRAM clock pins
-     - about 60 ps ahead of the top flops (estimate)
+     - about 60 ps ahead of the top flops
      -
-   * - every core flop, both modes, flat
+   * - every core flop, both rates, flat
      - at most 595 ps
      - 100 ps
-   * - rx flops, from ``rx_clk_P``
+   * - rx flops, from ``rx_clk_P`` (174 ps inside)
      - at most 350 ps
      - 80 ps
 
-The two mux branches are built from matched cells and placed symmetrically, so
-that both PLL inputs see the same tree. The SRAM clock pins are taken off the
-tree builder's macro tree and hung on the register tree once it is built, early
-enough to relieve the hold of their inputs.
+Each ``rx_clk_P`` runs from its port to its rx test mux, beside the partition's
+``rx_clk`` pin, through a chain of BUFx24 placed every 80 um, west to east
+first. The clocks of ``u_port1`` and ``u_port2`` cross the die, about 205 um,
+and must reach the partition's pin within 176 ps, the 350 ps budget less the
+partition's own 174 ps.
 
-In ``scan_shift``, ``scan_clk`` reaches each rx test mux through a delay that
-brings it to the partition's ``rx_clk`` pin within 30 ps of its ``core_clk`` pin.
-Each partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps
-before to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on
-the paths between the two clocks, and none on the paths inside either domain,
-whose flops share one clock pin. The flat timing run checks the pair.
+In ``scan_shift`` the core mux passes ``scan_clk`` into the same tree and
+branches. Each rx test mux takes its scan input from its partition's branch one
+stage ahead of the ``core_clk`` pin, so that the two pins share all but their
+last stages and on-chip variation acts on those alone, and BUFx2 cells at that
+input bring the ``rx_clk`` pin within 15 ps of the ``core_clk`` pin. Each
+partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps before
+to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on the paths
+between the two clocks, and none on the paths inside either domain, whose flops
+share one clock pin. The flat timing run checks the pair.
 
+Setup and hold are repaired in each mode in turn, ``func_25g``, ``func_10g`` and
+``scan_shift``, each in a session of its own, once after the tree and again after
+global routing, and every mode is then timed again.
 
 Test
 ====
@@ -619,24 +704,24 @@ would start near 62%. The SRAM areas are those of the kit's LEF views.
    * - Item
      - Area (um\ :sup:`2`)
      - Outline (um)
-   * - partition cells, 21,000 x 0.15
-     - 3,150
+   * - partition cells, 12,000 x 0.15
+     - 1,800
      -
-   * - partition core, 3,150 / 0.58
-     - 5,431
-     - 65.9 x 82.4
-   * - top cells, 16,000 x 0.15
-     - 2,400
+   * - partition core, 1,800 / 0.58
+     - 3,103
+     - 49.8 x 62.3
+   * - top cells, 44,375 x 0.15
+     - 6,656
      -
    * - SRAMs, 7 x 16.72 x 84, 2 x 20.33 x 166.6, 8.36 x 42, 2 x 8.36 x 33.6
      - 17,518
      -
    * - four partition outlines
-     - 21,724
+     - 12,414
      -
-   * - top core, 41,642 / 0.53
-     - 78,570
-     - 250.7 x 313.4
+   * - top core, 36,588 / 0.53
+     - 69,030
+     - 235.0 x 293.8
    * - partition outline from the first synthesis (core)
      - 3,359
      - 51.8 x 64.8
@@ -700,10 +785,10 @@ Clock-mux pulse threshold
 -------------------------
 
 1,000 switches each way in RTL simulation, with traffic quiesced, must show no
-output pulse shorter than half a core_hi period. Half the period is 426.667 ps.
+output pulse shorter than half a core_hi period. Half the period is 426.6665 ps.
 The simulator rounds every clock phase to its time precision, so a normal phase
 can measure one step short, and the threshold is half the period less one time
-step. At a precision of 1 fs the test fails on a pulse shorter than 426.666 ps.
+step. At a precision of 1 fs the test fails on a pulse shorter than 426.6655 ps.
 
 Receive FIFO
 ------------

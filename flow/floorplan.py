@@ -147,6 +147,8 @@ class Floorplan:
             with open(os.path.join(out, "clocks.tcl"), "w") as stream:
                 x, y = self.figures["clock_mux"]
                 stream.write(f"set clock_mux_location {{{x:.3f} {y:.3f}}}\n")
+                x, y = self.figures["clock_pins"]
+                stream.write(f"set clock_pin_location {{{x:.3f} {y:.3f}}}\n")
 
         self.figures["objects"] = self.objects
         self.figures["channels"] = self.channels()
@@ -313,71 +315,45 @@ def top(design):
     vlan_east = snap_down(width - STRIP - vlan_width, GRID_X)
     plan.add("vlan0", roles["vlan"][0], STRIP, vlan_y, "MY")
     plan.add("vlan1", roles["vlan"][1], vlan_east, vlan_y, "R0")
-    centre = width / 2
     bank_width, bank_height = design.size(roles["fdb"][0].getMaster())
     state_width, state_height = design.size(roles["meter_state"][0].getMaster())
     gate_width, gate_height = design.size(roles["gate_list"][0].getMaster())
-    arrangement = os.environ.get("TOP_ARRANGEMENT", "row")
-    plan.figures["arrangement"] = arrangement
 
-    if arrangement == "row":
-        # one row of facing bank pairs across the middle of the band
-        pair_channel = 16.416
-        pairs = [("fdb0", "fdb", 0, "fdb1", "fdb", 1), ("sf0", "sf", 0, "sf1", "sf", 1),
-                 ("fdb2", "fdb", 2, "fdb3", "fdb", 3)]
-        row_width = 3 * (2 * bank_width + pair_channel) + 2 * GAP
-        x = snap(centre - row_width / 2, GRID_X)
-        row_y = snap(band_middle - bank_height / 2, GRID_Y)
-        for west_role, west_group, west_index, east_role, east_group, east_index in pairs:
-            plan.add(west_role, roles[west_group][west_index], x, row_y, "MY")
-            plan.add(east_role, roles[east_group][east_index], x + bank_width + pair_channel, row_y, "R0")
-            x += 2 * bank_width + pair_channel + GAP
-        columns = [snap(centre - row_width / 2, GRID_X) - STRIP - vlan_width, vlan_east - (x - GAP)]
-        meter_x = snap(centre - (bank_width + GAP + state_width) / 2, GRID_X)
-        plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "R0")
-        plan.add("meter_state0", roles["meter_state"][0], meter_x + bank_width + GAP, MARGIN_Y, "MY")
-        plan.add("meter_state1", roles["meter_state"][1], meter_x + bank_width + GAP,
-                 MARGIN_Y + state_height + GAP, "MY")
-        gate_x = snap(centre - gate_width / 2, GRID_X)
-        gate_y = height - MARGIN_Y - gate_height
-        plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
-        tod_range = (centre - 48.0, gate_x - 2.0)
-        clock_x = meter_x - 14.0
-        meter_east = meter_x + bank_width + GAP + state_width
-        scan_range = (meter_east + 4.0, meter_east + 34.0)
-        clock_range = (clock_x - 12.0, clock_x + 12.0)
-    elif arrangement == "edges":
-        # banks between the partitions at the north and south edges, stream filters beside the vlan pair
-        pair_channel = 20.304
-        inner_west = STRIP + port_width
-        inner_east = east_x
-        column = 12.96
-        bank_y = snap_down(height - MARGIN_Y - bank_height, GRID_Y)
-        x = snap(inner_west + column, GRID_X)
-        plan.add("fdb0", roles["fdb"][0], x, bank_y, "MY")
-        plan.add("fdb1", roles["fdb"][1], x + bank_width + pair_channel, bank_y, "R0")
-        gate_x = snap_down(inner_east - GAP - gate_width, GRID_X)
-        gate_y = height - MARGIN_Y - gate_height
-        plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
-        tod_range = (x + 2 * bank_width + pair_channel + 4.0, gate_x - 2.0)
-        columns = [x - inner_west, gate_x - (x + 2 * bank_width + pair_channel)]
-        plan.add("fdb2", roles["fdb"][2], x, MARGIN_Y, "MX")
-        plan.add("fdb3", roles["fdb"][3], x + bank_width + pair_channel, MARGIN_Y, "MX")
-        state_x = snap_down(inner_east - GAP - state_width, GRID_X)
-        meter_x = snap_down(state_x - 12.96 - bank_width, GRID_X)
-        plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "MY")
-        plan.add("meter_state0", roles["meter_state"][0], state_x, MARGIN_Y, "R0")
-        plan.add("meter_state1", roles["meter_state"][1], state_x, MARGIN_Y + state_height + GAP, "R0")
-        columns.append(meter_x - (x + 2 * bank_width + pair_channel))
-        sf_y = snap(band_middle - bank_height / 2, GRID_Y)
-        plan.add("sf0", roles["sf"][0], snap(STRIP + vlan_width + pair_channel, GRID_X), sf_y, "R0")
-        plan.add("sf1", roles["sf"][1], snap_down(vlan_east - pair_channel - bank_width, GRID_X), sf_y, "MY")
-        south_free = x + 2 * bank_width + pair_channel
-        clock_x = (south_free + meter_x) / 2
-        clock_range = (south_free + 1.0, meter_x - 1.0)
-        scan_range = (inner_west + 1.0, x - 1.0)
-    else:
-        sys.exit(f"floorplan: unknown arrangement {arrangement}")
+    # FDB banks 0 and 1 and the gate list between the north partitions, read ends toward the band
+    pair_channel = 20.304
+    inner_west = STRIP + port_width
+    inner_east = east_x
+    column = 12.96
+    bank_y = snap_down(height - MARGIN_Y - bank_height, GRID_Y)
+    x = snap(inner_west + column, GRID_X)
+    plan.add("fdb0", roles["fdb"][0], x, bank_y, "MY")
+    plan.add("fdb1", roles["fdb"][1], x + bank_width + pair_channel, bank_y, "R0")
+    gate_x = snap_down(inner_east - GAP - gate_width, GRID_X)
+    gate_y = height - MARGIN_Y - gate_height
+    plan.add("gate_list", roles["gate_list"][0], gate_x, gate_y, "R0")
+    tod_range = (x + 2 * bank_width + pair_channel + 4.0, gate_x - 2.0)
+    columns = [x - inner_west, gate_x - (x + 2 * bank_width + pair_channel)]
+
+    # FDB banks 2 and 3 mirrored north to south, and the meter SRAMs, between the south partitions
+    plan.add("fdb2", roles["fdb"][2], x, MARGIN_Y, "MX")
+    plan.add("fdb3", roles["fdb"][3], x + bank_width + pair_channel, MARGIN_Y, "MX")
+    state_x = snap_down(inner_east - GAP - state_width, GRID_X)
+    meter_x = snap_down(state_x - 12.96 - bank_width, GRID_X)
+    plan.add("meter_param", roles["meter_param"][0], meter_x, MARGIN_Y, "MY")
+    plan.add("meter_state0", roles["meter_state"][0], state_x, MARGIN_Y, "R0")
+    plan.add("meter_state1", roles["meter_state"][1], state_x, MARGIN_Y + state_height + GAP, "R0")
+    columns.append(meter_x - (x + 2 * bank_width + pair_channel))
+
+    # stream filters in the band, facing the vlan pair
+    sf_y = snap(band_middle - bank_height / 2, GRID_Y)
+    plan.add("sf0", roles["sf"][0], snap(STRIP + vlan_width + pair_channel, GRID_X), sf_y, "R0")
+    plan.add("sf1", roles["sf"][1], snap_down(vlan_east - pair_channel - bank_width, GRID_X), sf_y, "MY")
+
+    # clock pins in the gap between FDB bank 3 and the meter parameters, the muxes at the die centre
+    south_free = x + 2 * bank_width + pair_channel
+    clock_x = (south_free + meter_x) / 2
+    clock_range = (south_free + 1.0, meter_x - 1.0)
+    scan_range = (inner_west + 1.0, x - 1.0)
     if min(columns) < CHANNEL_LIMIT:
         sys.exit(f"floorplan: a logic column is under {CHANNEL_LIMIT} um: {columns}")
     plan.figures["logic_columns"] = [round(column, 3) for column in columns]
@@ -400,7 +376,8 @@ def top(design):
     plan.fixed_pins.append(("core_lo_clk", "M5", snap(clock_x + 3.0, 0.048) + 0.012, 0.0))
     plan.pin_group("bottom", clock_range[0], clock_range[1], clock_pins[2:] + ["scan_en"])
     plan.pin_group("bottom", scan_range[0], scan_range[1], bus_names(design, ["scan_in", "scan_out"]))
-    plan.figures["clock_mux"] = [round(clock_x, 3), 1.08]
+    plan.figures["clock_mux"] = [round(snap(width / 2, GRID_X), 3), round(snap(height / 2, GRID_Y), 3)]
+    plan.figures["clock_pins"] = [round(clock_x, 3), 0.0]
     plan.figures["pin_sides"] = {"left": ["rx_*"], "right": ["tx_*"], "top": ["tod*"],
                                  "bottom": clock_pins + ["scan_*"]}
     return plan

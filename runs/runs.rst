@@ -173,9 +173,18 @@ typical-only SRAM views and are estimates.
      -
      - 0 after 7 iterations
      -
+   * - 18
+     - oita_ifp, placement and trial global route of two floorplans (row, edges)
+     - fd7c4b9
+     - row -56.0, edges -28.7 (probe, global route)
+     -
+     - not repaired
+     - 0 (6 and 3 extra rounds)
+     -
+     - 53.0% start, 7,139 um\ :sup:`2` of cells
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
-``11_partition_signed_off.rst``, ``12_top_routed.rst``.
+``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``.

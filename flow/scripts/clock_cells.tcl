@@ -14,7 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PLL and select port buffers
 # The glitch-free mux clocks its enable flops from the PLL ports, so each port gets a matched
-# buffer ahead of both the flop and the gate, placed mirrored about the mux centre.
+# buffer ahead of both the flop and the gate, placed mirrored beside the pins. The mux itself
+# sits at the die centre, equally far from the four partitions' clock pins.
 proc port_buffer {block port cell} {
   set net [[$block findBTerm $port] getNet]
   set loads [$net getITerms]
@@ -181,16 +182,18 @@ foreach partition $partitions {
   utl::report "Placed [llength $cells] rx clock cells beside [$partition getName]/rx_clk"
 }
 
-# PLL and select port buffers, placed
-set buffer_y [expr {round($base_y * $dbu) + [dict size $pairs] * $row_height}]
+# PLL and select port buffers at their pins, mirrored about the pins' centre
+lassign $clock_pin_location pin_x pin_y
+set pin_centre [expr {round($pin_x * $dbu)}]
+set pin_row [expr {round(1.08 * $dbu)}]
 foreach {port side} {core_hi_clk -1 core_lo_clk 1} {
   set inst [dict get $buffers $port]
   set width [[$inst getMaster] getWidth]
   if {$side < 0} {
-    place_cell $inst [expr {$centre - $gap - $width}] $buffer_y -1
+    place_cell $inst [expr {$pin_centre - $gap - $width}] $pin_row -1
   } else {
-    place_cell $inst [expr {$centre + $gap}] $buffer_y 1
+    place_cell $inst [expr {$pin_centre + $gap}] $pin_row 1
   }
 }
-place_cell $select_buffer $centre [expr {$buffer_y + $row_height}] 1
+place_cell $select_buffer $pin_centre [expr {$pin_row + $row_height}] 1
 utl::report "Placed the PLL and select port buffers"
