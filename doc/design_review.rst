@@ -226,9 +226,9 @@ the project's own scripts and the sign-off command.
        opens about 60 ps between them, beyond the 40 ps each partition closes
        hold for.
      - serious
-     - Each rx test mux takes its scan input from the partition's core branch one
-       stage ahead of the ``core_clk`` pin, so that the two pins share all but
-       their last stages.
+     - Each rx test mux takes its scan input from the root of the partition
+       branches at the die centre, so that the two pins share the path up to
+       there and variation acts only on the last 200 um or so of each.
      - flat timing in ``scan_shift`` (pin match and hold) on the routed top
    * - R23
      - The insertion table (500 ps at the flops, 240 ps at the partition pins)

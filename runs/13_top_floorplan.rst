@@ -9,8 +9,8 @@ west and east logic crossed the column on M6 or went round it. The global route
 of run 12's placement needed 26 extra rounds at 6% to 24% layer use, the worst
 nets ran 1.45 times their placed length, and the worst path read -619.7 ps
 there against -44.4 ps at placement (run 12, probe). The map of run 14's guides
-shows the crowding along
-both sides of the column (``oita_ifp_run14_congestion.png``).
+shows the crowding along both sides of the column
+(``oita_ifp_run14_congestion.png``).
 
 Two arrangements were built from the same synthesis (eb46f50, with the packed
 meter timestamps) and placed with the same flow settings at 5 threads each. Both

@@ -197,3 +197,8 @@ foreach {port side} {core_hi_clk -1 core_lo_clk 1} {
 }
 place_cell $select_buffer $pin_centre [expr {$pin_row + $row_height}] 1
 utl::report "Placed the PLL and select port buffers"
+
+# The select net runs from its port buffer to the enable synchronizers at the mux, all of them
+# dont_touch, and the resizer stops on a net whose loads it cannot move (RSZ-3006). The net is
+# left to the port buffer alone, and sign-off checks its slew.
+[$block findNet core_clk_sel_buffered] setDoNotTouch 1

@@ -8,6 +8,54 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# partition branch
+# A BUFx24 beside the mux output drives one chain to each partition's core_clk pin. Each chain
+# turns 26 um inside the band, clear of the banks that reach into it from the north and south.
+source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
+set ::core_net [[$block findITerm u_core_clock_mux.u_test_mux/Y] getNet]
+set branch_net [odb::dbNet_create $block core_branch]
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] core_branch_root]
+[$branch_root findITerm A] connect $::core_net
+[$branch_root findITerm Y] connect $branch_net
+foreach iterm [$::core_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $branch_root setLocation {*}[[$iterm getInst] getLocation]
+    $branch_root setPlacementStatus PLACED
+  }
+}
+foreach partition $::partitions {
+  [[$block findInst $partition] findITerm core_clk] connect $branch_net
+}
+# The netlist was edited in the database, so the parasitics are estimated again before the
+# resizer inserts buffers.
+estimate_parasitics -placement
+set middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+foreach partition $::partitions {
+  set pin_y [lindex [pin_point $partition/core_clk] 1]
+  set via [expr {$pin_y > $middle ? $pin_y - 26.0 : $pin_y + 26.0}]
+  branch $partition/core_clk [list via $via] ${partition}_core_branch
+}
+
+# scan clock taps
+# In shift each rx test mux takes scan_clk from the partition branch's root, not from the
+# scan_clk port, so that a partition's two clock pins share the path up to there and on-chip
+# variation acts only on the last 200 um or so. The rx test mux adds a stage that the core_clk
+# path lacks, so its chain takes one long stage every 150 um and is padded later to match.
+# In both rates test_mode holds the input off.
+foreach partition $::partitions {
+  set mux ""
+  foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  set scan_input [$mux findITerm A1]
+  $scan_input disconnect
+  $scan_input connect $branch_net
+  estimate_parasitics -placement
+  branch [list [$mux getName]/A1] [list horizontal] ${partition}_scan_branch 150.0
+}
+
 # supplies of the new tree cells, then the mux cells held again
 global_connect
 foreach name $::clock_cells_held {
@@ -53,52 +101,6 @@ proc tree_drivers {net} {
   return [lsort -unique $drivers]
 }
 
-# SRAM clock pins onto the register tree
-# Each pin joins the clock net, within 40 um of it, whose driver's arrival is nearest 60 ps ahead
-# of the mean top flop. An earlier SRAM clock relieves the hold margin that its inputs need.
-set flop_mean [expr {[mean_clock_arrival core_hi_clk slow]}]
-set target [expr {$flop_mean - 60.0}]
-utl::report [format "Mean top flop arrival %.1f ps, SRAM clock target %.1f ps" $flop_mean $target]
-foreach pair $::sram_clock_pins {
-  lassign $pair pin net_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    utl::error FLW 20 "clock net $net_name of [[$pin getInst] getName] is gone"
-  }
-  lassign [pin_location $pin] x y
-  set best ""
-  set best_cost 0
-  foreach driver [tree_drivers $net] {
-    lassign [pin_location $driver] dx dy
-    set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
-    if {$distance > 40.0} {
-      continue
-    }
-    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    set arrival [clock_arrival_at $name core_hi_clk]
-    if {$arrival eq ""} {
-      continue
-    }
-    set cost [expr {abs($arrival + 0.5 * $distance - $target)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $driver
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    utl::warn FLW 21 "no clock buffer within 40 um of [[$pin getInst] getName], joined to $net_name"
-    $pin connect $net
-  } else {
-    $pin connect [$best getNet]
-  }
-}
-estimate_parasitics -placement
-foreach pair $::sram_clock_pins {
-  set pin [lindex $pair 0]
-  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  utl::report "$name [clock_arrival_at $name core_hi_clk] ps"
-}
-
 proc core_shortfall {partition target} {
   return [expr {$target - [clock_arrival_at $partition/core_clk core_hi_clk]}]
 }
@@ -139,39 +141,109 @@ proc pad_clock {load prefix shortfall} {
   return [list $count $short]
 }
 
-# partition clock pins
-# The tree builder puts the partitions on its macro tree without their inner latency. Delay
-# cells ahead of each core_clk pin bring the partition's flops, at the latency that its slow
-# view gives, to within 15 ps of the mean top flop.
-proc partition_latency {} {
+# balance of the register tree and the partition branches
+# Partition flops sit their inner latency, from the partition's slow view, behind the core_clk
+# pin. The later of the mean top flop and the latest partition's flops sets the target, and the
+# register tree's root or each partition's pin is padded with buffers to within 15 ps of it.
+proc partition_latency {{pin core_clk}} {
   set stream [open [lindex $::env(PARTITION_SLOW_LIBS) 0]]
   set text [read $stream]
   close $stream
-  set start [string first {pin("core_clk")} $text]
+  set start [string first "pin(\"$pin\")" $text]
   set text [string range $text $start [expr {$start + 1500}]]
   if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    utl::error FLW 22 "no clock tree latency for core_clk in the partition's slow view"
+    utl::error FLW 22 "no clock tree latency for $pin in the partition's slow view"
   }
   return $value
 }
+
+proc register_shortfall {target} {
+  return [expr {$target - [mean_clock_arrival core_hi_clk slow]}]
+}
+
 set inner [partition_latency]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ifp_port"} {
-    lappend partitions [$inst getName]
+set partitions $::partitions
+set flop_mean [mean_clock_arrival core_hi_clk slow]
+set balance $flop_mean
+foreach partition $partitions {
+  set balance [expr {max($balance, [clock_arrival_at $partition/core_clk core_hi_clk] + $inner)}]
+}
+set register_root ""
+foreach iterm [$::core_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root} {
+    set register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
-foreach partition [lsort $partitions] {
+lassign [pad_clock $register_root core_register_delay [list register_shortfall $balance]] count short
+utl::report [format "Register tree: mean top flop %.1f ps, target %.1f ps, %.1f ps short, %d delay cells" \
+  $flop_mean $balance $short $count]
+foreach partition $partitions {
   lassign [pad_clock $partition/core_clk ${partition}_clock_delay \
-    [list core_shortfall $partition [expr {$flop_mean - $inner}]]] count short
+    [list core_shortfall $partition [expr {$balance - $inner}]]] count short
   utl::report [format "%s core_clk %.1f ps short of %.1f ps, inner latency %.1f ps, %d delay cells" \
-    $partition $short [expr {$flop_mean - $inner}] $inner $count]
+    $partition $short [expr {$balance - $inner}] $inner $count]
+}
+
+# SRAM clock pins onto the register tree
+# Each pin joins the register tree's net, within 80 um of it, whose driver's arrival is nearest
+# 60 ps ahead of the mean top flop, or else the nearest one. An earlier SRAM clock relieves the
+# hold margin that its inputs need. The partition branches are left alone.
+set flop_mean [expr {[mean_clock_arrival core_hi_clk slow]}]
+set target [expr {$flop_mean - 60.0}]
+utl::report [format "Mean top flop arrival %.1f ps, SRAM clock target %.1f ps" $flop_mean $target]
+foreach pair $::sram_clock_pins {
+  lassign $pair pin net_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 20 "clock net $net_name of [[$pin getInst] getName] is gone"
+  }
+  lassign [pin_location $pin] x y
+  set best ""
+  set best_cost 0
+  set nearest ""
+  set nearest_distance 0
+  foreach driver [tree_drivers $net] {
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {[string match *branch* $name]} {
+      continue
+    }
+    lassign [pin_location $driver] dx dy
+    set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+    if {$distance > 80.0} {
+      continue
+    }
+    set arrival [clock_arrival_at $name core_hi_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    set cost [expr {abs($arrival + 0.5 * $distance - $target)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $driver
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 21 [format "no clock buffer within 80 um of %s, joined to the nearest, %.0f um away" \
+      [[$pin getInst] getName] $nearest_distance]
+    $pin connect [$nearest getNet]
+  } else {
+    $pin connect [$best getNet]
+  }
+}
+estimate_parasitics -placement
+foreach pair $::sram_clock_pins {
+  set pin [lindex $pair 0]
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  utl::report "$name [clock_arrival_at $name core_hi_clk] ps"
 }
 
 # scan clock at the rx pins
-# In shift, scan_clk reaches each partition's core_clk pin through the core mux and tree but
-# its rx_clk pin through a short net. Delay cells ahead of each rx test mux's scan input bring
-# the rx_clk pin to within 30 ps of core_clk, measured with test_mode forced for the purpose.
+# Delay cells ahead of each rx test mux's scan input bring the partition's rx_clk pin to within
+# 15 ps of its core_clk pin in shift, measured with test_mode forced for the purpose.
 set_case_analysis 1 [get_ports test_mode]
 foreach partition [lsort $partitions] {
   set rx_pin [[$block findInst $partition] findITerm rx_clk]
@@ -192,11 +264,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # long wires
-# Global routing made the longest data nets about 1.45 times their placed length, going round
-# the central column, and their delay grows with the square of that. Nets over 100 um get
-# repeaters before timing repair, since the placement estimate shows them no slew or timing miss.
-# Some repeaters land over the central column, further from a row than the legalizer's default
-# reach.
+# Routed nets run longer than their placed length, and their delay grows with the square of
+# that, so nets over 100 um get repeaters before timing repair, since the placement estimate
+# shows them no slew or timing miss. Some repeaters land over macros, further from a row than
+# the legalizer's default reach.
 repair_design -max_wire_length 100 -verbose
 detailed_placement -max_displacement {200 200}
 estimate_parasitics -placement
@@ -216,3 +287,25 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# arrivals by sink class at the slow corner, from the mux output or the MAC clock port
+set stream [open $::env(REPORTS_DIR)/cts_sinks.txt w]
+set arrivals [lsort -real [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_hi_clk] {
+  expr {[dict get $corners slow] * 1e12}
+}]]
+puts $stream [format "top flops: %d, min %.1f mean %.1f max %.1f ps" [llength $arrivals] [lindex $arrivals 0] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+foreach pair $::sram_clock_pins {
+  set pin [lindex $pair 0]
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  puts $stream [format "sram %s: %.1f ps" $name [clock_arrival_at $name core_hi_clk]]
+}
+set rx_inner [partition_latency rx_clk]
+foreach partition [lsort $partitions] {
+  set pin [clock_arrival_at $partition/core_clk core_hi_clk]
+  puts $stream [format "%s core_clk pin %.1f ps, flops about %.1f ps" $partition $pin [expr {$pin + $inner}]]
+  set index [string index $partition end]
+  set pin [clock_arrival_at $partition/rx_clk rx_clk_$index]
+  puts $stream [format "%s rx_clk pin %.1f ps, flops about %.1f ps" $partition $pin [expr {$pin + $rx_inner}]]
+}
+close $stream

@@ -25,17 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "Took [llength $::sram_clock_pins] SRAM clock pins off the tree"
 
-# tree roots
-# The mux cells are fixed and dont_touch, so trees are built only from the core mux output and
-# from each rx test mux output, never on the PLL and scan nets ahead of them.
-set roots {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "ifp_port"} {
-    lappend roots [[[$inst findITerm core_clk] getNet] getName] [[[$inst findITerm rx_clk] getNet] getName]
-  }
-}
-set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[lsort -unique $roots]}"
-
 # The tree builder buffers the long PLL, MAC and scan clock nets ahead of the muxes too, and stops
 # at a dont_touch load. The mux cells are released for the tree step and held again after it.
 set ::clock_cells_held {}
@@ -45,3 +34,57 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifp_port"} {
+    lappend partitions [$inst getName]
+  }
+}
+set ::partitions [lsort $partitions]
+
+# partition clock pins off the tree
+# The partitions get a branch of their own from the mux output once the register tree is built,
+# so that the tree builder neither puts them on its macro tree nor skips a root net that already
+# drives a buffer.
+set ::core_net [[[$block findInst [lindex $::partitions 0]] findITerm core_clk] getNet]
+foreach partition $::partitions {
+  [[$block findInst $partition] findITerm core_clk] disconnect
+}
+
+# PLL clocks from their port buffers to the mux, matched, and scan_clk to the mux's test input
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $loads
+}
+foreach port {core_hi_clk core_lo_clk} {
+  branch [net_loads [[[$block findInst ${port}_buffer] findITerm Y] getNet]] [list vertical] ${port}_branch
+}
+branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch
+
+# MAC clocks to the rx test muxes, west to east first
+foreach partition $::partitions {
+  set mux ""
+  foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [[$iterm getInst] getName]
+    }
+  }
+  branch $mux/B1 [list horizontal] ${partition}_rx_branch
+}
+
+# tree roots
+# The tree builder gets the mux output, now the register net alone, and each rx test mux output.
+set roots [list [$::core_net getName]]
+foreach partition $::partitions {
+  lappend roots [[[[$block findInst $partition] findITerm rx_clk] getNet] getName]
+}
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[lsort -unique $roots]} \
+  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R -sink_clustering_buffer BUFx12f_ASAP7_75t_R"
