@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # partition branch
-# A BUFx24 beside the mux output drives one chain to each partition's core_clk pin. Each chain
-# turns 26 um inside the band, clear of the banks that reach into it from the north and south.
+# A BUFx24 beside the mux output drives one chain to each partition's core_clk pin, a BUFx24
+# every 100 um, about 170 um in all from the die centre. Each chain turns 26 um inside the
+# band, clear of the banks that reach into it from the north and south.
 source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
 set ::core_net [[$block findITerm u_core_clock_mux.u_test_mux/Y] getNet]
 set branch_net [odb::dbNet_create $block core_branch]
@@ -33,27 +34,35 @@ set middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
 foreach partition $::partitions {
   set pin_y [lindex [pin_point $partition/core_clk] 1]
   set via [expr {$pin_y > $middle ? $pin_y - 26.0 : $pin_y + 26.0}]
-  branch $partition/core_clk [list via $via] ${partition}_core_branch
+  branch $partition/core_clk [list via $via] ${partition}_core_branch 100.0
 }
 
 # scan clock taps
-# In shift each rx test mux takes scan_clk from the partition branch's root, not from the
-# scan_clk port, so that a partition's two clock pins share the path up to there and on-chip
-# variation acts only on the last 200 um or so. The rx test mux adds a stage that the core_clk
-# path lacks, so its chain takes one long stage every 150 um and is padded later to match.
-# In both rates test_mode holds the input off.
+# In shift each rx test mux takes scan_clk from a second root beside the branch root, not from
+# the scan_clk port, so that a partition's two clock pins share the path up to the mux output
+# and on-chip variation acts only on the 150 ps or so after it. The rx test mux adds a stage
+# that the core_clk path lacks, so its chain takes one stage every 150 um and is padded later
+# to match. In both rates test_mode holds the input off.
+set scan_net [odb::dbNet_create $block scan_branch]
+set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] scan_branch_root]
+[$scan_root findITerm A] connect $::core_net
+[$scan_root findITerm Y] connect $scan_net
+$scan_root setLocation {*}[$branch_root getLocation]
+$scan_root setPlacementStatus PLACED
+set scan_inputs {}
 foreach partition $::partitions {
-  set mux ""
   foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set mux [$iterm getInst]
+      set scan_input [[$iterm getInst] findITerm A1]
+      $scan_input disconnect
+      $scan_input connect $scan_net
+      lappend scan_inputs [[$iterm getInst] getName]/A1
     }
   }
-  set scan_input [$mux findITerm A1]
-  $scan_input disconnect
-  $scan_input connect $branch_net
-  estimate_parasitics -placement
-  branch [list [$mux getName]/A1] [list horizontal] ${partition}_scan_branch 150.0
+}
+estimate_parasitics -placement
+foreach scan_input $scan_inputs partition $::partitions {
+  branch [list $scan_input] [list horizontal] ${partition}_scan_branch 150.0
 }
 
 # supplies of the new tree cells, then the mux cells held again
@@ -170,7 +179,7 @@ foreach partition $partitions {
 }
 set register_root ""
 foreach iterm [$::core_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root && [$iterm getInst] != $scan_root} {
     set register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }

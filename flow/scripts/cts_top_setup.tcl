@@ -65,9 +65,9 @@ proc net_loads {net} {
   return $loads
 }
 foreach port {core_hi_clk core_lo_clk} {
-  branch [net_loads [[[$block findInst ${port}_buffer] findITerm Y] getNet]] [list vertical] ${port}_branch
+  branch [net_loads [[[$block findInst ${port}_buffer] findITerm Y] getNet]] [list vertical] ${port}_branch 100.0
 }
-branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch
+branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch 100.0
 
 # MAC clocks to the rx test muxes, west to east first
 foreach partition $::partitions {
