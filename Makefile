@@ -169,12 +169,13 @@ $(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_pl
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl)
 
 # After the tree, setup and hold are repaired in each mode in a session of its own, then every
-# mode is checked again.
+# mode is checked again. 25G comes last, because hold repaired in the other modes, where setup
+# has room, cost 25G 138 ps of setup on the tod inputs when it came first (run 19).
 MODE_REPAIR = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_repair.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) flow/scripts/mode_repair.tcl $(TOP_SDC)
 	$(TOP) do-cts
-	for mode in func_25g func_10g scan_shift; do \
+	for mode in func_10g scan_shift func_25g; do \
 	  $(MODE_REPAIR) MODE_DB=4_cts.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=4_repair_$$mode || exit 1; \
 	done
 	for mode in func_25g func_10g scan_shift; do \
@@ -187,7 +188,7 @@ cts-oita_ifp: $(TOP_RESULTS)/4_cts.odb
 # after the tree, before detailed routing starts.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP) do-grt
-	for mode in func_25g func_10g scan_shift; do \
+	for mode in func_10g scan_shift func_25g; do \
 	  $(MODE_REPAIR) MODE_DB=5_1_grt.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=5_repair_$$mode || exit 1; \
 	done
 	for mode in func_25g func_10g scan_shift; do \

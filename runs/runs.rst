@@ -182,9 +182,19 @@ typical-only SRAM views and are estimates.
      - 0 (6 and 3 extra rounds)
      -
      - 53.0% start, 7,139 um\ :sup:`2` of cells
+   * - 19
+     - oita_ifp, edges floorplan placed with the mux at the centre, trees built by script (five builds), repair in each mode
+     - 7f74139
+     - see the record
+     -
+     - see the record
+     -
+     -
+     - +0.2 ps after placement repair
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
-``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``.
+``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
+``14_top_clock_tree.rst``.

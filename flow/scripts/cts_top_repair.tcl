@@ -38,35 +38,27 @@ foreach partition $::partitions {
 }
 
 # scan clock taps
-# In shift each rx test mux takes scan_clk from a second root beside the branch root, not from
-# the scan_clk port, so that a partition's two clock pins share the path up to the mux output
-# and on-chip variation acts only on the 150 ps or so after it. The rx test mux adds a stage
-# that the core_clk path lacks, so its chain takes one stage every 150 um and is padded later
-# to match. In both rates test_mode holds the input off.
-set scan_net [odb::dbNet_create $block scan_branch]
-set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] scan_branch_root]
-[$scan_root findITerm A] connect $::core_net
-[$scan_root findITerm Y] connect $scan_net
-$scan_root setLocation {*}[$branch_root getLocation]
-$scan_root setPlacementStatus PLACED
-set scan_inputs {}
+# In shift each rx test mux takes scan_clk from the net that drives its partition's core_clk
+# pin, so that the two pins share the path up to the last buffer of the partition's chain and
+# on-chip variation acts only on the 80 ps or so after it. The rx side then has the test mux
+# and a longer wire that the core side lacks, so the core_clk pin is padded until it is no
+# earlier than the rx_clk pin in shift, before the rates are balanced.
 foreach partition $::partitions {
+  set tap [[[$block findInst $partition] findITerm core_clk] getNet]
   foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set scan_input [[$iterm getInst] findITerm A1]
       $scan_input disconnect
-      $scan_input connect $scan_net
-      lappend scan_inputs [[$iterm getInst] getName]/A1
+      $scan_input connect $tap
+      estimate_parasitics -placement
+      branch [list [[$iterm getInst] getName]/A1] [list horizontal] ${partition}_scan_branch 150.0
     }
   }
-}
-estimate_parasitics -placement
-foreach scan_input $scan_inputs partition $::partitions {
-  branch [list $scan_input] [list horizontal] ${partition}_scan_branch 150.0
 }
 
 # supplies of the new tree cells, then the mux cells held again
 global_connect
+estimate_parasitics -placement
 foreach name $::clock_cells_held {
   [$block findInst $name] setDoNotTouch 1
 }
@@ -170,6 +162,20 @@ proc register_shortfall {target} {
   return [expr {$target - [mean_clock_arrival core_hi_clk slow]}]
 }
 
+proc shift_lead {partition} {
+  set_case_analysis 1 [get_ports test_mode]
+  estimate_parasitics -placement
+  set lead [expr {[clock_arrival_at $partition/rx_clk scan_clk] - [clock_arrival_at $partition/core_clk scan_clk]}]
+  set_case_analysis 0 [get_ports test_mode]
+  estimate_parasitics -placement
+  return $lead
+}
+
+foreach partition $::partitions {
+  lassign [pad_clock $partition/core_clk ${partition}_shift_delay [list shift_lead $partition]] count short
+  utl::report [format "%s rx_clk %.1f ps after core_clk in shift, %d delay cells" $partition $short $count]
+}
+
 set inner [partition_latency]
 set partitions $::partitions
 set flop_mean [mean_clock_arrival core_hi_clk slow]
@@ -179,7 +185,7 @@ foreach partition $partitions {
 }
 set register_root ""
 foreach iterm [$::core_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root && [$iterm getInst] != $scan_root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root} {
     set register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
@@ -299,6 +305,7 @@ report_tns
 
 # arrivals by sink class at the slow corner, from the mux output or the MAC clock port
 set stream [open $::env(REPORTS_DIR)/cts_sinks.txt w]
+puts $stream [format "core mux output: %.1f ps" [clock_arrival_at u_core_clock_mux.u_test_mux/Y core_hi_clk]]
 set arrivals [lsort -real [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_hi_clk] {
   expr {[dict get $corners slow] * 1e12}
 }]]

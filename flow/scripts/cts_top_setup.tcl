@@ -69,7 +69,8 @@ foreach port {core_hi_clk core_lo_clk} {
 }
 branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch 100.0
 
-# MAC clocks to the rx test muxes, west to east first
+# MAC clocks to the rx test muxes, west to east first, in long stages because the clocks of
+# u_port1 and u_port2 cross the die within the 176 ps that their partitions leave them
 foreach partition $::partitions {
   set mux ""
   foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
@@ -77,7 +78,7 @@ foreach partition $::partitions {
       set mux [[$iterm getInst] getName]
     }
   }
-  branch $mux/B1 [list horizontal] ${partition}_rx_branch
+  branch $mux/B1 [list horizontal] ${partition}_rx_branch 150.0
 }
 
 # tree roots
