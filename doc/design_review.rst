@@ -226,9 +226,10 @@ the project's own scripts and the sign-off command.
        opens about 60 ps between them, beyond the 40 ps each partition closes
        hold for.
      - serious
-     - Each rx test mux takes its scan input from the root of the partition
-       branches at the die centre, so that the two pins share the path up to
-       there and variation acts only on the last 200 um or so of each.
+     - Each rx test mux takes its scan input from the net that drives its
+       partition's ``core_clk`` pin, so that the two pins share the path up to
+       the last buffer of the partition's chain, and the ``core_clk`` pin is
+       padded to match the test mux's stage (run 19, build e: 7 to 10 ps).
      - flat timing in ``scan_shift`` (pin match and hold) on the routed top
    * - R23
      - The insertion table (500 ps at the flops, 240 ps at the partition pins)

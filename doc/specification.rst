@@ -645,12 +645,13 @@ and must reach the partition's pin within 176 ps, the 350 ps budget less the
 partition's own 174 ps.
 
 In ``scan_shift`` the core mux passes ``scan_clk`` into the same tree and
-branches. Each rx test mux takes its scan input from the root of the partition
-branches, so that a partition's two clock pins share the path up to there and
-on-chip variation acts only on the last 200 um or so of each. The rx test mux
-is a stage that the ``core_clk`` path lacks, so its chain takes one long stage
-every 150 um, and BUFx2 cells at the mux's scan input bring the ``rx_clk`` pin
-within 15 ps of the ``core_clk`` pin. Each
+branches. Each rx test mux takes its scan input from the net that drives its
+partition's ``core_clk`` pin, so that the two pins share the path up to the last
+buffer of the partition's chain and on-chip variation acts only on the 80 ps or
+so after it. The rx side has the test mux and a longer wire that the core side
+lacks, so the ``core_clk`` pin is padded with BUFx2 until it is no earlier than
+the ``rx_clk`` pin in shift, before the rates are balanced, and BUFx2 cells at
+the mux's scan input then bring the ``rx_clk`` pin within 15 ps of it. Each
 partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps before
 to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on the paths
 between the two clocks, and none on the paths inside either domain, whose flops
