@@ -792,25 +792,25 @@ def meter_gate():
 
     # gate 7 restarted on entries of 150 ns, which it must follow exactly while four gates with
     # 1 ns entries fetch without pause, before and after a list write gets through
-    brief = 150
-    run.gate_list(7, [gate_entry(False, brief), gate_entry(True, brief, ipv=6)])
-    brief_base = tod_start + int(run.apply_time()) + 3000
-    run.global_register(0x0017, brief_base % TOD_WRAP)
+    interval = 150
+    run.gate_list(7, [gate_entry(False, interval), gate_entry(True, interval, ipv=6)])
+    restart_base = tod_start + int(run.apply_time()) + 3000
+    run.global_register(0x0017, restart_base % TOD_WRAP)
     for gate in (0, 1, 3, 6):
         run.gate_list(gate, [gate_entry(True, 1), gate_entry(False, 1)])
     for gate in (0, 1, 3, 6):
         last = run.global_register(0x0008 + gate, 0x20 | 1)
     run.settle(last)
 
-    def brief_checks():
-        done = max(0, (tod_start + int(run.now()) - brief_base) // (2 * brief) + 1)
+    def restart_checks():
+        done = max(0, (tod_start + int(run.now()) - restart_base) // (2 * interval) + 1)
         for number in range(8):
-            tod = brief_base + brief * (2 * done + number) + brief // 2
+            tod = restart_base + interval * (2 * done + number) + interval // 2
             run.send(2, run.frame(90, paced, anchors[2][1], vid=1, pcp=2), at=sim_time(tod))
 
-    brief_checks()
-    run.settle(run.configure(TABLE_GATE_LIST, (7 << 5) | 1, gate_entry(True, brief, ipv=3)))
-    brief_checks()
+    restart_checks()
+    run.settle(run.configure(TABLE_GATE_LIST, (7 << 5) | 1, gate_entry(True, interval, ipv=3)))
+    restart_checks()
     return run
 
 
