@@ -166,7 +166,7 @@ ci:
 
 $(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
 
-TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl)
+TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl clock_branch.tcl)
 
 # After the tree, setup and hold are repaired in each mode in a session of its own, then every
 # mode is checked again. 25G comes last, because hold repaired in the other modes, where setup
