@@ -123,3 +123,127 @@ proc branch {loads path prefix {step ""}} {
   }
   utl::report [format "Branch to %s: %.0f um, %d buffers" $load $length $count]
 }
+
+# clock buffers beside their sinks
+# The legalizer moves a tree buffer that lands in a full channel to the nearest free site, which
+# can be across a bank: run 19 had leaf buffers 20 to 33 um from their sinks' centre on the far
+# side of a VLAN or stream-filter bank, and their flops were clocked up to 100 ps late. Each
+# tree buffer with three loads or more that sits over `limit` um from its loads' centre is put on
+# the nearest row site to that centre, clear of the hard objects, the fixed cells and the
+# buffers already moved, held there while the legalizer makes room, and released. Leaves go
+# first, so that the levels above follow their new places.
+proc relocate_clock_cells {pattern limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  # fixed cells by the row they start in
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set level 99
+    regexp {^clkbuf_([0-9]+)_} [$inst getName] -> level
+    lappend candidates [list $inst $level]
+  }
+  set moved {}
+  set longest 0.0
+  foreach pair [lsort -integer -decreasing -index 1 $candidates] {
+    set inst [lindex $pair 0]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+    if {$count < 3} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $count / $dbu}]
+    set centre_y [expr {$sum_y / $count / $dbu}]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x) + \
+      abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $centre_y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    lassign [clear_point $centre_x $centre_y] want_x want_y
+    set want_x [expr {round($want_x * $dbu - $width / 2.0)}]
+    set want_y [expr {round($want_y * $dbu)}]
+    set best ""
+    set best_cost 0
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1 orient site
+      if {abs(($y0 + $y1) / 2.0 - $want_y) > 6 * $height} {
+        continue
+      }
+      foreach step {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16 -24 24} {
+        set x [expr {$x0 + round(double($want_x - $x0) / $site) * $site + $step * $site}]
+        if {$x < $x0 || $x + $width > $x1} {
+          continue
+        }
+        set clash 0
+        set others {}
+        if {[dict exists $taken $y0]} {
+          set others [dict get $taken $y0]
+        }
+        foreach other $others {
+          lassign $other ox0 ox1
+          if {$x < $ox1 && $x + $width > $ox0} {
+            set clash 1
+            break
+          }
+        }
+        if {$clash} {
+          continue
+        }
+        set cost [expr {abs($x - $want_x) + abs(($y0 + $y1) / 2.0 - $want_y)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $x $y0 $orient [expr {$x + $width}] $y1]
+          set best_cost $cost
+        }
+        break
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 24 "no free site near the sinks of [$inst getName]"
+      continue
+    }
+    lassign $best x y orient x1 y1
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x $x1]
+    lappend moved $inst
+    set longest [expr {max($longest, $distance)}]
+  }
+  detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  utl::report [format "Moved %d clock buffers matching %s beside their sinks, the furthest from %.1f um away" \
+    [llength $moved] $pattern $longest]
+  return [llength $moved]
+}

@@ -8,11 +8,16 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
+
+# tree buffers back beside their sinks, before any arrival is measured
+relocate_clock_cells clkbuf_* 10.0
+estimate_parasitics -placement
+
 # partition branch
 # A BUFx24 beside the mux output drives one chain to each partition's core_clk pin, a BUFx24
 # every 100 um, about 170 um in all from the die centre. Each chain turns 26 um inside the
 # band, clear of the banks that reach into it from the north and south.
-source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
 set ::core_net [[$block findITerm u_core_clock_mux.u_test_mux/Y] getNet]
 set branch_net [odb::dbNet_create $block core_branch]
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] core_branch_root]

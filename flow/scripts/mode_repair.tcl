@@ -39,7 +39,12 @@ if {$::env(REPAIR_ACTION) eq "repair"} {
   if {$mode ne "scan_shift"} {
     repair_timing_helper -setup
   }
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  # A delay cell slows about 2.9 times from FF to SS and a buffer about 2 times, so a delay
+  # cell that mends FF hold on the tod inputs broke their 25G setup at SS (run 20). Delay cells
+  # are freed in shift alone, where setup has the 10 ns period.
+  if {$mode eq "scan_shift"} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  }
   repair_timing_helper -hold
   set_dont_use $::env(DONT_USE_CELLS)
   detailed_placement
