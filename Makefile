@@ -162,7 +162,7 @@ ci:
 	checks/ci.sh
 
 # top clock tree, routing and layout
-.PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp
+.PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
 
 $(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
 
@@ -206,10 +206,28 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_ECO_RESULTS)/6_fin
 
 final-oita_ifp: $(TOP_RESULTS)/6_final.gds
 
+# ECO rounds on the routed top, one session a mode with the others' edits kept, then one
+# session that routes the touched nets, kept as the flow variant eco
+TOP_ECO = $(TOP) FLOW_VARIANT=eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
+TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_SOURCE=$(TOP_RESULTS)/6_final.odb \
+  ECO_HOLD_MARGIN=5
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	rm -f $(TOP_ECO_RESULTS)/6_eco_work.odb
+	for mode in func_10g scan_shift func_25g; do \
+	  $(TOP_ECO_RUN) ECO_ACTION=repair REPAIR_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
+	done
+	$(TOP_ECO_RUN) ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route
+	$(TOP_ECO) do-6_report do-gds
+
+eco-oita_ifp: $(TOP_ECO_RESULTS)/6_final.gds
+
 # every level to GDS, then sign-off and the project's own checks
 .PHONY: layout signoff handoff
 
-layout: views-ifp_port final-oita_ifp
+layout: views-ifp_port eco-oita_ifp
 
 signoff: layout
 	checks/signoff_all.sh
@@ -223,7 +241,7 @@ HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_MODES = func_25g func_10g scan_shift
 HANDOFF_CORNERS = slow typ fast
 PORT_FINAL = $(PORT_ECO_RESULTS)
-TOP_FINAL = $(TOP_RESULTS)
+TOP_FINAL = $(TOP_ECO_RESULTS)
 PORT_HANDOFF = $(HANDOFF)/ifp_port
 TOP_HANDOFF = $(HANDOFF)/oita_ifp
 

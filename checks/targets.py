@@ -69,7 +69,11 @@ def signoff_odb(level):
     path = os.path.join(ROOT, "signoff", f"{level}.toml")
     try:
         with open(path, "rb") as stream:
-            return os.path.join(ROOT, tomllib.load(stream)["files"]["odb"])
+            settings = tomllib.load(stream)
+        odb_path = settings["files"]["odb"]
+        for name, value in settings.get("vars", {}).items():
+            odb_path = odb_path.replace(f"${name}", value)
+        return os.path.join(ROOT, odb_path)
     except (OSError, KeyError, tomllib.TOMLDecodeError):
         return path + " [files] odb"
 

@@ -2,10 +2,14 @@ include = "signoff/oita_ifp.limits.toml"
 design = "design.json"
 patience = 3
 
+# the ECO round's layout; "-D stage=base" judges the routed layout ahead of it
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/oita_ifp/results/asap7/oita_ifp/base/1_2_yosys.v"
-odb = "build/flow/oita_ifp/results/asap7/oita_ifp/base/6_final.odb"
-gds = "build/flow/oita_ifp/results/asap7/oita_ifp/base/6_final.gds"
+odb = "build/flow/oita_ifp/results/asap7/oita_ifp/$stage/6_final.odb"
+gds = "build/flow/oita_ifp/results/asap7/oita_ifp/$stage/6_final.gds"
 
 [[mode]]
 name = "func_25g"
