@@ -8,7 +8,8 @@ set work $::env(RESULTS_DIR)/6_eco_work.odb
 set touched_file $::env(RESULTS_DIR)/6_eco_nets.txt
 
 if {$::env(ECO_ACTION) eq "repair"} {
-  if {[file exists $work]} {
+  set first_round [expr {![file exists $work]}]
+  if {!$first_round} {
     read_db $work
   } else {
     read_db $::env(ECO_SOURCE)
@@ -17,21 +18,6 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
   set block [ord::get_db_block]
   remove_fillers
-
-  set mode $::env(REPAIR_MODE)
-  set ::env(SIGNOFF_MODE) $mode
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_CONSTRAINTS)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file rootname $::env(ECO_SOURCE)].spef
-  }
-  proc mode_summary {label} {
-    utl::report [format "%s %s: setup %.1f ps, hold %.1f ps" $label $::env(REPAIR_MODE) \
-      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  }
-  mode_summary before
 
   # cells, masters and net pins before the round
   proc net_pins {net} {
@@ -51,6 +37,67 @@ if {$::env(ECO_ACTION) eq "repair"} {
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
+
+  # test_mode tree
+  # Every mode holds test_mode by case analysis, so the resizer leaves its 450 um net to the
+  # muxes and partition pins unbuffered (440 to 830 ps of slew in run 17). A BUFx12f at the pin
+  # drives the reset bypass beside it and one chain of BUFx24, a stage every 80 um, to each
+  # corner's rx test mux and partition pin and to the core mux. It is built ahead of the
+  # constraints and the extracted parasitics, on the placement estimate that insert_buffer needs.
+  set test_net [$block findNet test_mode]
+  if {$first_round && [llength [$test_net getITerms]] > 4} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
+    set loads {}
+    set held {}
+    foreach iterm [$test_net getITerms] {
+      set inst [$iterm getInst]
+      lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    lassign [driver_point [lindex $loads 0]] port_x port_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
+      -location [clear_point $port_x [expr {$port_y + 2.0}]] -buffer_name test_mode_root -net_name test_mode_root
+    set middle_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+    set middle_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+    set groups {}
+    foreach load $loads {
+      lassign [pin_point $load] x y
+      if {hypot($x - $port_x, $y - $port_y) < 20.0} {
+        continue
+      } elseif {abs($x - $middle_x) < 40.0 && abs($y - $middle_y) < 40.0} {
+        dict lappend groups centre $load
+      } else {
+        dict lappend groups [expr {$y > $middle_y ? "north" : "south"}]_[expr {$x > $middle_x ? "east" : "west"}] $load
+      }
+    }
+    set ::branch_cell BUFx24_ASAP7_75t_R
+    dict for {name group} $groups {
+      estimate_parasitics -placement
+      branch $group [list vertical] test_mode_$name 80.0
+    }
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+  }
+
+  set mode $::env(REPAIR_MODE)
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_CONSTRAINTS)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(ECO_SOURCE)].spef
+  }
+  proc mode_summary {label} {
+    utl::report [format "%s %s: setup %.1f ps, hold %.1f ps" $label $::env(REPAIR_MODE) \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
+  mode_summary before
 
   set_dont_use $::env(DONT_USE_CELLS)
   if {$mode ne "scan_shift"} {

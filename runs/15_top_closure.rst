@@ -1,0 +1,114 @@
+=================================
+Run 20: the top routed on the new floorplan
+=================================
+
+Run 19 left two causes open on the placed top: leaf buffers that the legalizer
+had put across a bank from their flops, and a hold and setup conflict on the
+``tod`` inputs that the per-mode repairs could not settle. This run fixes both
+on the placement of run 18, then takes the top through global routing, detailed
+routing and the new ECO stage. Figures are SS unless stated, and rest on the
+typical-only SRAM views, so they are estimates.
+
+Tree buffers beside their sinks
+===============================
+
+After the tree builder and its legalization, every tree buffer with three loads
+or more that sits over 10 um from its loads' centre is put on the nearest free
+row site to that centre (clear of the banks, the fixed cells and the buffers
+already moved), held while the legalizer makes room, and released
+(``relocate_clock_cells`` in ``flow/scripts/clock_branch.tcl``). Leaves go first.
+
+::
+
+   Moved 29 clock buffers matching clkbuf_* beside their sinks, the furthest from 37.1 um away
+
+The legalizer moved the other cells by 0.8 um at most (22.9 um in all). Top flop arrivals from
+the core mux output (246.2 ps after the PLL ports), placement estimate, after the
+balance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top flops
+     - Run 19 build e
+     - Run 20
+     - Target
+   * - 1st percentile
+     - 523.5 ps
+     - 530.2 ps
+     -
+   * - 99th percentile
+     - 608.2 ps
+     - 616.0 ps
+     -
+   * - latest
+     - 660.4 ps
+     - 629.1 ps
+     - at most 595 ps
+   * - spread, 1st percentile to latest
+     - 136.9 ps
+     - 98.9 ps
+     - at most 100 ps with the partition flops (529 to 533 ps) inside it
+
+The latest flops are now clocked by leaves that sit beside them (the FDB
+maintenance engine and the ``sreq_*`` registers near ``u_port0``); they are late
+because their whole subtree is, which the tree builder's balance leaves as it is.
+Insertion stays 34 ps over the limit at the placement estimate.
+
+Hold in both rates with buffers
+===============================
+
+With the new tree the per-mode repairs still left 25G hold at -23.8 ps on the
+``tod_q`` flops. Their window is narrow: the port budget counts from the clock
+at a mean-arrival register on another branch, and the 5% derating acts on the
+whole of both clock paths. At SS the ``tod_q`` flops see 278 ps of room for
+setup, and at FF they need about 95 ps of data delay for hold. An HB4 delay cell
+gives 52 ps at FF but 151 ps at SS, so two of them met FF hold and broke 25G
+setup, and 25G's setup repair then took them out again. A buffer slows only
+about 2 times from FF to SS. Hold in both rates is now repaired with buffers,
+and the delay cells are freed in shift alone (``flow/scripts/mode_repair.tcl``).
+On the same tree, 25G hold went from -23.8 to -0.4 ps.
+
+Per-mode repairs
+================
+
+One session a mode, 10G, shift and 25G in turn, then every mode timed again.
+After the tree, placement estimate:
+
+::
+
+   before func_10g: setup 80.8 ps, tns 0 ps, hold -34.3 ps
+   after func_10g: setup 80.8 ps, tns 0 ps, hold 10.0 ps
+   before scan_shift: setup 287.8 ps, tns 0 ps, hold -196.5 ps
+   after scan_shift: setup 287.8 ps, tns 0 ps, hold 10.0 ps
+   before func_25g: setup -27.7 ps, tns -239 ps, hold 10.0 ps
+   after func_25g: setup 0.1 ps, tns 0 ps, hold -1.4 ps
+   before func_25g: setup 0.1 ps, tns 0 ps, hold -1.4 ps
+   before func_10g: setup 80.8 ps, tns 0 ps, hold -1.6 ps
+   before scan_shift: setup 287.8 ps, tns 0 ps, hold 3.2 ps
+
+Global routing
+==============
+
+Global routing needed 3 extra rounds and ended with no overflow, 727,130 um of
+wire and 15.2% of the routing resources in use (M6 31.6%, M7 32.4%). Setup at
+the global-route parasitics read -64.0 ps on 537 endpoints before the flow's
+repair, against +0.1 ps after the tree, and the flow's repair ended at +0.4 ps.
+Run 17's top lost 575 ps over the same step. The per-mode repairs at global
+route:
+
+::
+
+   before func_10g: setup 87.2 ps, tns 0 ps, hold -0.3 ps
+   after func_10g: setup 87.2 ps, tns 0 ps, hold 10.0 ps
+   before scan_shift: setup 282.0 ps, tns 0 ps, hold 9.4 ps
+   after scan_shift: setup 282.0 ps, tns 0 ps, hold 10.0 ps
+   before func_25g: setup -26.4 ps, tns -262 ps, hold 10.0 ps
+   after func_25g: setup 0.3 ps, tns 0 ps, hold 0.8 ps
+   before func_25g: setup 0.4 ps, tns 0 ps, hold 0.8 ps
+   before func_10g: setup 87.2 ps, tns 0 ps, hold 0.6 ps
+   before scan_shift: setup 282.0 ps, tns 0 ps, hold 6.0 ps
+
+Every mode met setup and hold at global route, so detailed routing was started
+from this database.
