@@ -598,7 +598,10 @@ and its enable flops, so that both PLL inputs see the same cells. The mux output
 the register tree, which the tree builder builds for the top's flops with a
 BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
 the top flops at a mean of 548 ps with BUFx12f below the root, against 588 ps
-with BUFx24 at every level. Once that tree is built, a branch root (BUFx24)
+with BUFx24 at every level. The legalizer can push a tree buffer across a bank
+from a full channel, so every tree buffer that ends over 10 um from the centre
+of its loads is put back on the nearest free site to it before the tree is
+timed. Once that tree is built, a branch root (BUFx24)
 beside the mux feeds four chains of BUFx24, one to each partition's ``core_clk``
 pin, placed by script every 80 um along a path that turns 26 um inside the band,
 clear of the banks that reach into it.
@@ -657,9 +660,15 @@ to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on the paths
 between the two clocks, and none on the paths inside either domain, whose flops
 share one clock pin. The flat timing run checks the pair.
 
-Setup and hold are repaired in each mode in turn, ``func_25g``, ``func_10g`` and
-``scan_shift``, each in a session of its own, once after the tree and again after
-global routing, and every mode is then timed again.
+Setup and hold are repaired in each mode in turn, ``func_10g``, ``scan_shift``
+and ``func_25g``, each in a session of its own, once after the tree and again
+after global routing, and every mode is then timed again. 25G comes last
+because its setup is the tightest. Hold in both rates is repaired with buffers,
+not delay cells. A delay cell slows about 2.9 times from FF to SS against 2
+times for a buffer, and on the ``tod`` inputs, whose budget leaves about 280 ps
+at SS for a path that needs about 95 ps at FF, delay cells could not meet both.
+The routed top then goes through an ECO stage with the same order and its
+extracted parasitics, and only the nets whose pins changed are routed again.
 
 Test
 ====
@@ -687,6 +696,11 @@ Flops are swapped to SDFH and stitched by location with an odb script, because
 ``scan_replace`` fails on ASAP7. The reset synchronizers and the clock-mux flops
 are left out of the chains. Clock gates take ``scan_en`` on their test pin. The
 chain lengths follow from the flop counts measured at the first synthesis.
+
+Every mode holds ``test_mode`` by case analysis, so the resizer never buffers
+its net, which spans about 450 um to the five clock muxes and the four
+partition pins. The ECO stage gives it a BUFx12f at the pin and a chain of
+BUFx24, one every 80 um, to each group of loads.
 
 
 Derivation of sizes and margins

@@ -99,7 +99,12 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
   mode_summary before
 
+  # slew and capacitance against the routed wires, once
   set_dont_use $::env(DONT_USE_CELLS)
+  if {$first_round} {
+    repair_design -verbose
+  }
+
   if {$mode ne "scan_shift"} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   } else {
