@@ -44,10 +44,10 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # drives the reset bypass beside it and one chain of BUFx24, a stage every 80 um, to each
   # corner's rx test mux and partition pin and to the core mux. It is built ahead of the
   # constraints and the extracted parasitics, on the placement estimate that insert_buffer needs.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
   set test_net [$block findNet test_mode]
   if {$first_round && [llength [$test_net getITerms]] > 4} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
     set loads {}
     set held {}
     foreach iterm [$test_net getITerms] {
@@ -99,10 +99,84 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
   mode_summary before
 
-  # slew and capacitance against the routed wires, once
+  # tod register clock
+  # The tree builder hung the tod_q flops on a branch whose last buffer but one drives a long
+  # wire, so sign-off timed them 139 ps after the register that the port budget refers to at SS
+  # (run 20), past the port skew limit and the tod hold. They get a leaf of their own, fed from the
+  # tree net within 80 um whose arrival is nearest the mean top flop's less one leaf stage.
+  if {$first_round} {
+    set clock_pins {}
+    foreach bterm [$block getBTerms] {
+      if {![string match tod* [$bterm getName]]} {
+        continue
+      }
+      set waiting [list [$bterm getNet]]
+      while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend clock_pins [$inst findITerm CLK]
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend waiting [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $clock_pins {
+      lassign [pin_point [[$iterm getInst] getName]/CLK] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $clock_pins]}]
+    set centre_y [expr {$sum_y / [llength $clock_pins]}]
+    set target [expr {[mean_clock_arrival core_hi_clk slow] - 40.0}]
+    set best ""
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      lassign [pin_point [$inst getName]/Y] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) > 80.0} {
+        continue
+      }
+      set found [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+      if {![dict exists $found core_hi_clk slow]} {
+        continue
+      }
+      set cost [expr {abs([dict get $found core_hi_clk slow] * 1e12 - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $inst
+        set best_cost $cost
+      }
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] tod_clock_leaf]
+    set leaf_net [odb::dbNet_create $block tod_clock]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$best findITerm Y] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lassign [clear_point $centre_x $centre_y] x y
+    $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+    global_connect
+    utl::report [format "%d tod register clock pins on a leaf fed by %s, %.1f ps from the target" \
+      [llength $clock_pins] [$best getName] $best_cost]
+  }
+
+  # slew and capacitance against the routed wires, once, with a margin for sign-off's extraction
   set_dont_use $::env(DONT_USE_CELLS)
   if {$first_round} {
-    repair_design -verbose
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
   }
 
   if {$mode ne "scan_shift"} {
