@@ -136,7 +136,8 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
     set centre_x [expr {$sum_x / [llength $clock_pins]}]
     set centre_y [expr {$sum_y / [llength $clock_pins]}]
-    set target [expr {[mean_clock_arrival core_hi_clk slow] - 40.0}]
+    set core_clock [dict get {func_25g core_hi_clk func_10g core_lo_clk scan_shift scan_clk} $mode]
+    set target [expr {[mean_clock_arrival $core_clock slow] - 40.0}]
     set best ""
     foreach inst [$block getInsts] {
       if {![string match clkbuf_* [$inst getName]]} {
@@ -147,14 +148,17 @@ if {$::env(ECO_ACTION) eq "repair"} {
         continue
       }
       set found [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
-      if {![dict exists $found core_hi_clk slow]} {
+      if {![dict exists $found $core_clock slow]} {
         continue
       }
-      set cost [expr {abs([dict get $found core_hi_clk slow] * 1e12 - $target)}]
+      set cost [expr {abs([dict get $found $core_clock slow] * 1e12 - $target)}]
       if {$best eq "" || $cost < $best_cost} {
         set best $inst
         set best_cost $cost
       }
+    }
+    if {$best eq ""} {
+      utl::error FLW 26 "no tree net with a $core_clock arrival within 80 um of the tod registers"
     }
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] tod_clock_leaf]
     set leaf_net [odb::dbNet_create $block tod_clock]
