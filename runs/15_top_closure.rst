@@ -112,3 +112,53 @@ route:
 
 Every mode met setup and hold at global route, so detailed routing was started
 from this database.
+
+Detailed routing
+================
+
+Detailed routing took 1 h 3 min on 12 threads (peak 30.3 GB) and ended clean
+after four passes (9,661, 1,158, 837, 27 and then 0 violations), with 630,208 um
+of wire and 560,969 vias. The antenna check found no violation.
+
+Sign-off of the routed layout
+=============================
+
+``signoff run signoff/oita_ifp.toml -D stage=base`` judged the routed layout
+ahead of the ECO stage, with every group but the bench, coverage, mutants,
+gate simulation and the design rule deck (those run on the final layout).
+
+::
+
+   FAIL  structure    6 of 7 items passed
+           fail pending/undriven: nothing fails under the pending row oita_ifp:structure:undriven: remove the row
+   FAIL  lvs          7 of 8 items passed
+           fail pending/wells: nothing fails under the pending row oita_ifp:lvs:wells: remove the row
+   FAIL  ir           2 of 3 items passed
+   FAIL  clocks       15 of 16 items passed
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        62 of 72 items passed
+           fail setup/func_25g/SS: -0.024225 ns (at least 0) ... 50 of 21145 endpoints miss
+           fail hold/func_25g/SS: -0.053114 ns (at least 0), tod[15] to tod_q[15]$_DFF_P_/D
+   OPEN  rtl          5 of 6 items passed
+
+The stitching fix, the rows dropped at tapping, the SRAM straps and the tree
+cells ahead of the mux's enable flops closed four classes of run 17: no
+undriven net, every n-well tapped, static drop 0.91% on VDD and 0.90% on VSS
+(against 2.43% and 2%), and every clock check, the port skew of the ``tod``
+registers included (16 ps from the mean, against 42.7 ps). The four pending
+rows were removed.
+
+What remained:
+
+- Setup: -24.2 ps on 50 endpoints at 25G, SS, against -224.9 ps on 688 in run
+  17.
+- Hold: -53.1 ps at SS on the ``tod`` inputs in every mode. The port budget
+  counts from a register at the mean, and with the 5% derating on both clock
+  paths the ``tod`` inputs need about 100 ps of data delay at SS.
+- Slew: 45 pins over 320 ps at SS, ``test_mode`` (up to 888 ps, unbuffered
+  because every mode holds it constant), the BUFx2 scan input buffers (up to
+  432 ps) and a few repeaters and hold buffers on long MAC input wires.
+- RTL: 56 registers of the meter's stage 2 still differ, now with the same names
+  at both ends. The netlist has no register named ``s1_timestamp_pick[1]``,
+  which they read, and gate simulation passes on both netlists, so the cause
+  is most likely a register that synthesis removed; it is not settled.
