@@ -84,6 +84,19 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
   }
 
+  # scan input buffers
+  # Both rates hold scan_in by case analysis, so the resizer left the BUFx2 that placement puts
+  # on each scan input, and six of them drove their long nets at up to 432 ps of slew at SS
+  # (run 20).
+  if {$first_round} {
+    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    foreach inst [$block getInsts] {
+      if {[string match scan_in_buffer_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+        $inst swapMaster $stronger
+      }
+    }
+  }
+
   set mode $::env(REPAIR_MODE)
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
@@ -103,7 +116,8 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # The tree builder hung the tod_q flops on a branch whose last buffer but one drives a long
   # wire, so sign-off timed them 139 ps after the register that the port budget refers to at SS
   # (run 20), past the port skew limit and the tod hold. They get a leaf of their own, fed from the
-  # tree net within 80 um whose arrival is nearest the mean top flop's less one leaf stage.
+  # tree net within 80 um whose arrival is nearest the mean top flop's less one leaf stage. A
+  # BUFx12f there gave the 48 clock pins 61.5 ps of slew at TT, over the 60 ps limit (run 20).
   if {$first_round} {
     set clock_pins {}
     foreach bterm [$block getBTerms] {
@@ -160,7 +174,7 @@ if {$::env(ECO_ACTION) eq "repair"} {
     if {$best eq ""} {
       utl::error FLW 26 "no tree net with a $core_clock arrival within 80 um of the tod registers"
     }
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] tod_clock_leaf]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] tod_clock_leaf]
     set leaf_net [odb::dbNet_create $block tod_clock]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect [[$best findITerm Y] getNet]
