@@ -116,34 +116,6 @@ proc spread {clock pins} {
   return [list $earliest $latest]
 }
 
-# clock pins of the registers that the ports load directly
-proc endpoint_clock_pins {ports} {
-  set pins {}
-  foreach pin [all_fanout -from $ports -endpoints_only -flat] {
-    set clock_pin [[$pin instance] find_pin CLK]
-    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
-      lappend pins $clock_pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc mean_arrival {clock pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [clock_arrival $pin]
-    if {[lindex $arrival 0] eq $clock} {
-      set sum [expr {$sum + [lindex $arrival 1]}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "no register of $clock among [llength $pins] port registers"
-  }
-  return [format %.1f [expr {$sum / $count}]]
-}
-
 if {[catch {
   # libraries and netlists
   suppress_msg 1212
@@ -308,21 +280,6 @@ if {[catch {
     }
     figure rx_insertion_ps [format %.1f $insertion]
     figure rx_skew_ps [format %.1f $skew]
-
-    # mean clock arrival at the port registers, from the clock pin, for the connected blocks
-    set east {}
-    foreach pin [all_fanin -to [get_ports tx_*] -startpoints_only -flat] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      lappend east $pin
-    }
-    figure east_arrival_ps [mean_arrival $core_clock $east]
-    figure tod_arrival_ps [mean_arrival $core_clock [endpoint_clock_pins [get_ports tod*]]]
-    foreach port {0 1 2 3} {
-      figure west_arrival_${port}_ps [mean_arrival rx_clk_$port \
-        [endpoint_clock_pins [get_ports "rx_data_$port* rx_valid_$port rx_sop_$port rx_eop_$port"]]]
-    }
   }
 
   # scan shift, the two clock pins of each partition, taken at the first cells they feed
