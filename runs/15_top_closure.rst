@@ -162,3 +162,141 @@ What remained:
   at both ends. The netlist has no register named ``s1_timestamp_pick[1]``,
   which they read, and gate simulation passes on both netlists, so the cause
   is most likely a register that synthesis removed; it is not settled.
+
+ECO stage
+=========
+
+``flow/scripts/eco_top.tcl`` (scripts of c0505db) ran one session a mode on the
+routed database with its extracted parasitics, 10G, shift and 25G, and a last
+session that routed again only the nets whose pins had changed. The first round
+also gave ``test_mode`` a tree (a BUFx12f at the pin and BUFx24 chains of 74 to
+389 um to the five clock muxes and four partition pins), fed the 48 ``tod_q``
+flops from a leaf of their own on the tree net nearest the mean arrival less one
+stage (``clkbuf_6_58_0``, 6.2 ps from that target), and repaired slew against
+the routed wires with a margin.
+
+::
+
+   before func_10g: setup 127.8 ps, hold -50.4 ps
+   103 cells added or resized, 187 nets to route again
+   after func_10g: setup 127.8 ps, hold 5.1 ps
+   before scan_shift: setup 284.1 ps, hold 4.7 ps
+   after scan_shift: setup 284.1 ps, hold 5.1 ps
+   before func_25g: setup -24.2 ps, hold -6.3 ps
+   54 cells added or resized, 158 nets to route again
+   after func_25g: setup 0.0 ps, hold 5.1 ps
+   332 nets touched, 236 of them still wired before this session
+
+The route session took 36 min on 12 threads (peak 32.3 GB) and ended with no
+violation after six passes (1,358, 109, 83, 1, 1, 0).
+
+Sign-off after the ECO stage
+============================
+
+``signoff run signoff/oita_ifp.toml --record`` with every check but the
+function group (design, bench, coverage and mutants, which CI runs on every
+landing):
+
+::
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func_25g/SS: 8 pins over; worst scan_in_buffer_0/Y 0.4317 ns (at most 0.32)
+   OPEN  slack        63 of 72 items passed
+           fail setup/func_25g/SS: -0.017367 ns (at least 0), tod_q[0]$_DFF_P_/QN to u_gate.due[5]$_DFF_P_/D; 13 of 21145 endpoints miss
+           fail hold/func_25g/FF: -0.014342 ns (at least 0), tod[6] to tod_q[6]$_DFF_P_/D; 31 of 21138 endpoints miss
+   FAIL  clocks       12 of 15 items passed
+           fail slew/func_25g/TT: 61.475 ps (at most 60), tod_q[0]$_DFF_P_/CLK; 5 of 9711 pins over
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sign-off, top
+     - Run 17
+     - Run 20, routed
+     - Run 20, after ECO
+   * - setup, 25G, SS
+     - -224.9 ps, 688 endpoints
+     - -24.2 ps, 50 endpoints
+     - -17.4 ps, 13 endpoints
+   * - hold, worst mode and corner
+     - -151.9 ps (shift)
+     - -53.1 ps (tod, SS)
+     - -15.4 ps (tod, FF)
+   * - slew over 320 ps, SS
+     - 244 pins, up to 832 ps
+     - 45 pins, up to 888 ps
+     - 8 pins, up to 432 ps
+   * - static drop, VDD
+     - 2.43%
+     - 0.91%
+     -
+   * - undriven nets, untapped wells
+     - 12 and 8
+     - 0 and 0
+     - 0 and 0
+
+The ECO closed ``test_mode`` and most of the hold, and two of its own choices
+fell short. Its hold repair was timed with both corners loaded, while sign-off
+times one corner a session against a reference register picked for that
+corner, so the ``tod`` inputs stayed 8 to 15 ps short. The BUFx12f leaf it gave
+the 48 ``tod_q`` flops puts 61.5 ps of clock slew on them at TT, over the 60 ps
+limit, and the setup miss at 25G now starts at those flops. The six BUFx2 scan
+input buffers were left as they were, since both rates hold ``scan_in`` constant
+and the resizer skips such nets. The ECO script now uses a BUFx24 leaf and
+BUFx6f scan buffers (868be6f); that has not been run.
+
+Flat timing
+===========
+
+``checks/flat_timing.sh`` on the sign-off netlists and parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Target
+   * - core insertion from the mux, both rates
+     - 658.7 ps
+     - 369.8 ps
+     - at most 595 ps
+   * - core skew across the hierarchy
+     - 180.4 ps
+     - 97.4 ps
+     - at most 100 ps
+   * - rx insertion, rx_clk_2 and rx_clk_1
+     - 441.6 and 395.7 ps
+     - 249.7 and 213.4 ps
+     - at most 350 ps
+   * - rx skew
+     - 9.1 ps
+     - 5.5 ps
+     - at most 80 ps
+   * - shift, rx_clk pin after core_clk pin
+     - 4.8 ps
+     - 4.6 ps
+     - within 30 ps
+   * - hold, 25G
+     - -45.7 ps
+     - -23.2 ps
+     - at least 0
+
+The shift pin match is met (87.8 ps in run 17), and its pending row was removed.
+In both rates the check also fails because 2,332 registers of the partitions
+read a core clock edge as well as their rx clock: OpenSTA passes the core clock
+through the rx test muxes' scan inputs, which build e of run 19 took from the
+core branch, although ``test_mode`` holds them off. The insertion and skew
+figures include those registers. A constraint that stops the core clocks at the
+muxes' scan inputs in both rates is the next change to the constraints.
+
+Not run on this layout: the targets script, the hand-off views and the pin-order
+tables, and the bench, coverage and mutants in the sign-off run (CI ran them on
+ab0dad6 and passed).

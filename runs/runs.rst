@@ -191,10 +191,19 @@ typical-only SRAM views and are estimates.
      -
      -
      - +0.2 ps after placement repair
+   * - 20
+     - oita_ifp, tree with buffers beside their sinks, global and detailed route, ECO stage, sign-off without the function group
+     - 2994a64, ECO c0505db
+     - -17.4 (sign-off, after ECO; -24.2 before)
+     - -114 (13 endpoints)
+     - -15.4 (tod inputs, FF)
+     - 0 (3 extra rounds)
+     - 0 router violations
+     - 8,082.5 um\ :sup:`2` of cells before the ECO
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
-``14_top_clock_tree.rst``.
+``14_top_clock_tree.rst``, ``15_top_closure.rst``.

@@ -12,18 +12,19 @@ FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 
 ![oita_ifp after routing](runs/oita_ifp_routed.png)
 
-The top after routing (run 17, the first floorplan): partitions in grey in the
-corners, SRAMs in blue, standard cells in green, pins in magenta. The top has
-since been given a new floorplan without the central SRAM column
-(`runs/oita_ifp_edges_placed.png`, run 18).
+The top after routing and its ECO stage (run 20): partitions in grey in the
+corners, SRAMs in blue, standard cells in green, pins in magenta.
 
 **The design is not signed off.** The partition is signed off: run 16 gave SIGNOFF PASS
 with 26 checks passed at af039c1, and the partition rebuilt from a clean build
 folder at 7f74139 gave SIGNOFF PASS again with 27 checks passed and the same
-figures. The top's only routed layout (run 17) has a full `signoff run` whose
-verdict is OPEN, with the misses listed in `signoff/pending`. The top has since
-been placed on a new floorplan (run 18) and given a designed clock tree with
-repair in each mode (run 19), and has not been routed again.
+figures. The top was routed on its new floorplan with designed clock trees and
+repair in every mode, and taken through a scripted ECO stage (run 20: tree to detailed routing with the
+scripts of 2994a64, the ECO stage with those of c0505db). Its sign-off run, with every check
+but the function group that CI runs on each landing, leaves three items open:
+setup at 25G (-17.4 ps on 13 endpoints), hold on the `tod` inputs (-8 to -15 ps
+in every mode) and slew (8 pins at SS, the scan input buffers), besides the RTL
+comparison of 56 meter registers. The misses are listed in `signoff/pending`.
 
 RTL is frozen at df9f4aa. Later RTL changes need a reason from a report, a
 review finding or a failing test. The one since then, at eb46f50, declares the
@@ -35,12 +36,12 @@ could not pair their registers (run 17).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -44.4 ps (slow corner) | runs 10 and 12, 004349f |
-| core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp -224.9 ps on 688 endpoints (open, estimate) | runs 16 and 17, af039c1 |
-| hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp -57.7 ps at FF in both rates and -151.9 ps in shift (open, estimate) | runs 16 and 17, af039c1 |
-| core insertion from the mux | at most 595 ps | 696.8 ps at SS, 475.5 ps at FF, flat (open, estimate); new tree, placed: top flops 524 to 608 ps (1st to 99th percentile, latest 660 ps), partition flops 529 to 533 ps (open, estimate) | run 17, flat timing; run 19 build e |
-| core skew across the hierarchy | at most 100 ps | 224.2 ps at SS, 182.6 ps at FF, flat (open, estimate); new tree, placed: 132 ps, 80 ps to the 99th percentile (open, estimate) | run 17, flat timing; run 19 build e |
-| rx insertion and skew | at most 350 ps and 80 ps | 370.1 ps (open) and 9.1 ps at SS, flat; new tree, placed: 383 and 391 ps at u_port1 and u_port2 (open, estimate) | run 17, flat timing; run 19 build e |
-| scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 87.8 ps at SS and 13.6 ps at FF, flat (open); new tree, placed: rx_clk 7 to 10 ps after core_clk (estimate) | run 17, flat timing; run 19 build e |
+| core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp -17.4 ps on 13 endpoints after the ECO stage, -24.2 ps on 50 before it (open, estimate) | run 16, af039c1; run 20, 2994a64 and c0505db |
+| hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp -8.4 to -15.4 ps on the tod inputs in every mode after the ECO stage, -53.1 ps before it (open, estimate) | run 16, af039c1; run 20, 2994a64 and c0505db |
+| core insertion from the mux | at most 595 ps | 658.7 ps at SS, 369.8 ps at FF, flat (open, estimate) | run 20, flat timing, c0505db |
+| core skew across the hierarchy | at most 100 ps | 180.4 ps at SS, 97.4 ps at FF, flat (open, estimate) | run 20, flat timing, c0505db |
+| rx insertion and skew | at most 350 ps and 80 ps | 441.6 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.4 ps for ports 0 and 3; skew 9.1 ps, at SS, flat | run 20, flat timing, c0505db |
+| scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 4.8 ps at SS and 4.6 ps at FF, flat | run 20, flat timing, c0505db |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
 | top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,262 synthesized, buffers and ties aside, within 1.5 times the plan | run 17, targets script |
 | outline area | at most 3,560 um2 partition, 74,400 um2 top | 3,529 um2 and 73,680 um2 | floorplan of runs 16 and 18 |
@@ -48,12 +49,12 @@ could not pair their registers (run 17).
 | outline aspect | height 1.25 x width | 1.250, 1.250 | runs 16 and 17, targets script |
 | channels between hard objects | under 10 um | 8.50 um | run 17, targets script |
 | SLVT share | at most 25% of cells | 10.6% partition, 7.7% top, 9.1% over the whole block | runs 16 and 17, targets script |
-| static IR drop | 1% partition, 2% top | 0.32% partition; top 2.43% (open, estimate) | runs 16 and 17, sign-off |
+| static IR drop | 1% partition, 2% top | 0.32% partition; top 0.91% on VDD and 0.90% on VSS (estimate) | run 16, sign-off; run 20, sign-off, c0505db |
 | frame interval, saturation | at most 16 core cycles | 16 | bench, af039c1 |
 | latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, af039c1 |
 | clock-mux pulses | none under 426.6655 ps in 2,000 switches | shortest 426.667 ps | mux pulse test, af039c1 |
 | control outputs after reset | never unknown | 0 unknown in 400 cycles | four-state check, af039c1 |
-| scan chains of the routed layout | every chain shifts a pattern end to end | 4 of 4 in the partition, 20 of 20 at the top, 0 errors | scan shift check, runs 16 and 17 |
+| scan chains of the routed layout | every chain shifts a pattern end to end | 4 of 4 in the partition, 20 of 20 at the top, 0 errors | scan shift check, run 16 and run 20 (c0505db) |
 | bench | every run passes | 12 of 12 at both levels, and the partition's configuration and slot benches; mutants pass at both levels | 1bf1e5f |
 | line and branch coverage | at least 90% | ifp_port 99.1% and 97.1%, oita_ifp 99.3% and 97.8% | coverage check, af039c1 |
 
@@ -70,9 +71,9 @@ session, with the partitions' own crossing bounds.
 | RTL | complete at full size; frozen at df9f4aa |
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
 | partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, and again on a clean rebuild at 7f74139 with the same figures |
-| top | first floorplan routed to GDS (run 17), sign-off OPEN with the misses in `signoff/pending`; new floorplan placed (run 18) and given its designed tree with repair in each mode (run 19), not yet routed |
-| own checks | mux pulse, four-state and both scan shifts pass; flat timing and the targets script run on the routed layouts and fail on the top's tree, hold and drop, as listed in `signoff/pending` |
-| scan stitching | the fix for the undriven buffers of run 17 and the scan input buffers are in the placed top of run 19, not yet in a routed layout |
+| top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations and taken through the ECO stage (run 20); sign-off of every check but the function group: setup, hold, slew and the tod clock slew miss, and the RTL comparison leaves 56 registers, as listed in `signoff/pending` |
+| own checks | mux pulse, four-state and both scan shifts pass; flat timing fails on the routed top of run 20 (hold, setup at 25G, insertion, skew and rx insertion, and the core clock edge that reaches rx registers through the rx test muxes); the targets script was not run on it |
+| scan stitching | the routed top of run 20 has no undriven net, and all 20 chains shift end to end |
 
 ## Building
 
@@ -88,7 +89,7 @@ the model and the scripts.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-ifp_port`, `make place-oita_ifp` | each level through placement |
-| `make layout` | both levels to GDS, with the partition's timing views |
+| `make layout` | both levels to GDS, with the partition's timing views, and the top through its ECO stage (`make eco-oita_ifp`) |
 | `make signoff` | `make layout`, then `signoff run` on both levels and the project's own checks |
 | `make handoff` | `make layout`, then the database, GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode, of both levels in `build/handoff`, and a check that none is missing or empty |
 | `make pin-order` | regenerates the pin-order tables in `doc/` from the hand-off LEF |
@@ -102,13 +103,11 @@ the model and the scripts.
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
 - The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. A scratch estimate before placement gave -9 ps on that path; it was not among the worst paths of runs 12 to 14.
 - With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
-- The new tree (run 19, build e) puts 1% of the top flops over the 595 ps limit (latest 660 ps) and spreads the core flops over 132 ps, mostly through tree buffers that legalization moved away from their sinks. The same late leaves clock the `tod_q` flops 108 ps after the port budget's reference, so their hold repair costs 25G setup. The MAC clocks of `u_port1` and `u_port2` reach their flops 383 and 391 ps after their ports, against 350 ps. These are placement estimates, and the changes for the next build are in the run record.
-- The only routed top (run 17) is of the first floorplan, whose central SRAM column made global routing read some 450 ps worse than placement (runs 12 and 14). The new floorplan lost 27 ps there in the trial global route of run 18.
-- The top was routed from a global route that missed setup by 198 ps, against the rule of routing only near zero slack, so that the first pass reaches a GDS and a sign-off verdict (run 17).
-- In run 17 the top's hold repair ran in the flow's mode only, so shift-mode paths from `scan_in` and `core_rst_n` missed hold by up to 151.9 ps, and the test and clock ports had no buffers. The new build repairs each mode in a session of its own after the tree and after global routing, and buffers the PLL, select and scan input ports (run 19).
-- The routed top of run 17 predates the fix to scan stitching, so 12 buffers on the partitions' scan outputs have no driver in it.
+- The rx test muxes take their scan input from the core branch (run 19, build e). In both rates OpenSTA still passes the core clock through that input, although `test_mode` is held low, so flat timing finds a core clock edge at 2,332 rx registers of the partitions besides their rx clock, and fails on it (run 20). No constraint yet stops that clock at the muxes' scan inputs.
+- The ECO stage of run 20 repaired hold with both corners loaded, while sign-off times one corner a session against a reference register that it picks for that corner, so the `tod` inputs were left 8 to 15 ps short of hold. Its BUFx12f leaf for the `tod` registers is over the clock slew limit at TT (61.5 ps), and the scan input buffers it left at BUFx2 are over the slew limit at SS. The fixes for the last two are committed (868be6f) and have not been run.
+- The MAC clocks of `u_port1` and `u_port2` cross about 205 um from the west pins and reach their flops 396 and 442 ps after their ports, flat, against 350 ps.
 - Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
 - Eight mutants survive the mutant check, within its bar, and none of them changes an outcome that the interface fixes. At the partition, a lost abort term would let the errored word that closes a frame cut by a receive reset take a start marker from the FIFO entry under the reader. A MAC presents a frame's words in consecutive receive cycles, so that entry already holds the frame's next word when the reset stops the reader, about three core cycles after it falls.
 - Four of the top's survivors change nothing at the ports. The FDB clear visits its rows in another order, which the interface leaves free, and the merge clears one bit of its response vector in cycles without a response. The aging scanner makes one more probe as it stops, and its times are reloaded before a restart uses them. The FDB banks read an unused row when idle.
 - Three more of the top's survivors move work only within the windows that the interface allows. A stream-filter write may take the issue stage at once rather than in a free cycle or after 12, which delays one lookup by a cycle at most, and the FDB arbiter may start its rotation only at ports 0 and 1, which still serves four lookups on one bank in four cycles. The request-queue head mutant needs a request to wait the full 8 cycles in its queue, which only a forced stream-filter write in a round of four requests can cause, and a write from a configuration frame on port 0 always finds the free cycle that port 0's own 16-word frame leaves.
-- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree and routing, 7 for the detailed route of run 16, and 6 for the top's placement.
+- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree, 12 for the top's detailed routing and ECO of run 20, 7 for the detailed route of run 16, and 6 for the top's placement.
