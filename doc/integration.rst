@@ -458,16 +458,16 @@ drops add.
      - Measured
    * - total power of the block, ``func_25g``
      -
-     - to be measured
+     - 101.8 mW at SS (run 20, sign-off after the ECO stage, estimate)
    * - total power of the block, ``func_10g``
      -
-     - to be measured
+     - not measured
    * - static IR drop inside a partition
      - 1% of each rail
-     - to be measured
+     - 0.24% on VDD, 0.32% on VSS (run 16)
    * - static IR drop in the top
      - 2% of each rail
-     - to be measured
+     - 0.91% on VDD, 0.90% on VSS (run 20, estimate)
 
 
 Hand-off views

@@ -241,6 +241,17 @@ landing):
      - 0 and 0
      - 0 and 0
 
+The design rule deck passed (3 of 3 items), and so did the RTL comparison's
+other five items. The verdict line:
+
+::
+
+   SIGNOFF FAIL oita_ifp (not signed off): 20 passed; failed: clocks, goals; open: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: design, bench, coverage, mutants
+
+``goals`` failed only because the bench, which measures the frame interval, was
+left out of this run. The clock slew item had no pending row when the run
+started; one was added after it.
+
 The ECO closed ``test_mode`` and most of the hold, and two of its own choices
 fell short. Its hold repair was timed with both corners loaded, while sign-off
 times one corner a session against a reference register picked for that
@@ -297,6 +308,13 @@ core branch, although ``test_mode`` holds them off. The insertion and skew
 figures include those registers. A constraint that stops the core clocks at the
 muxes' scan inputs in both rates is the next change to the constraints.
 
-Not run on this layout: the targets script, the hand-off views and the pin-order
-tables, and the bench, coverage and mutants in the sign-off run (CI ran them on
-ab0dad6 and passed).
+The targets script then failed on insertion, skew and rx insertion (as above),
+and on one channel of the new floorplan: the east VLAN bank and the odd meter
+state SRAM face each other over 0.2 um across 33.5 um. It passed utilization,
+aspect, layers, the SLVT share (6.1% at the top, 8.3% over the block), the
+top's size (42,345 cells against 66,562) and static drop (0.91% top, 1.21%
+with the partition).
+
+Not run on this layout: the hand-off views and the pin-order tables, and the
+bench, coverage and mutants in the sign-off run (CI ran them on ab0dad6 and
+passed).

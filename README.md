@@ -21,7 +21,8 @@ folder at 7f74139 gave SIGNOFF PASS again with 27 checks passed and the same
 figures. The top was routed on its new floorplan with designed clock trees and
 repair in every mode, and taken through a scripted ECO stage (run 20: tree to detailed routing with the
 scripts of 2994a64, the ECO stage with those of c0505db). Its sign-off run, with every check
-but the function group that CI runs on each landing, leaves three items open:
+but the function group that CI runs on each landing, gave SIGNOFF FAIL: the clock
+slew of the new `tod` leaf (61.5 ps at TT, against 60 ps) failed, and three items stayed open:
 setup at 25G (-17.4 ps on 13 endpoints), hold on the `tod` inputs (-8 to -15 ps
 in every mode) and slew (8 pins at SS, the scan input buffers), besides the RTL
 comparison of 56 meter registers. The misses are listed in `signoff/pending`.
@@ -43,12 +44,12 @@ could not pair their registers (run 17).
 | rx insertion and skew | at most 350 ps and 80 ps | 441.6 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.4 ps for ports 0 and 3; skew 9.1 ps, at SS, flat | run 20, flat timing, c0505db |
 | scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 4.8 ps at SS and 4.6 ps at FF, flat | run 20, flat timing, c0505db |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
-| top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,262 synthesized, buffers and ties aside, within 1.5 times the plan | run 17, targets script |
+| top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,345 synthesized, buffers and ties aside, within 1.5 times the plan | run 20, targets script, c0505db |
 | outline area | at most 3,560 um2 partition, 74,400 um2 top | 3,529 um2 and 73,680 um2 | floorplan of runs 16 and 18 |
 | starting utilization | 58% partition, 53% top | 58.0%, 53.0% | runs 16 and 17, targets script |
 | outline aspect | height 1.25 x width | 1.250, 1.250 | runs 16 and 17, targets script |
-| channels between hard objects | under 10 um | 8.50 um | run 17, targets script |
-| SLVT share | at most 25% of cells | 10.6% partition, 7.7% top, 9.1% over the whole block | runs 16 and 17, targets script |
+| channels between hard objects | under 10 um | 33.54 um between the east VLAN bank and the odd meter state SRAM, which face each other over 0.2 um (open); 8.50 um on the first floorplan | run 20, targets script; run 17 |
+| SLVT share | at most 25% of cells | 10.6% partition, 6.1% top, 8.3% over the whole block | runs 16 and 20, targets script |
 | static IR drop | 1% partition, 2% top | 0.32% partition; top 0.91% on VDD and 0.90% on VSS (estimate) | run 16, sign-off; run 20, sign-off, c0505db |
 | frame interval, saturation | at most 16 core cycles | 16 | bench, af039c1 |
 | latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, af039c1 |
@@ -72,7 +73,7 @@ session, with the partitions' own crossing bounds.
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
 | partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, and again on a clean rebuild at 7f74139 with the same figures |
 | top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations and taken through the ECO stage (run 20); sign-off of every check but the function group: setup, hold, slew and the tod clock slew miss, and the RTL comparison leaves 56 registers, as listed in `signoff/pending` |
-| own checks | mux pulse, four-state and both scan shifts pass; flat timing fails on the routed top of run 20 (hold, setup at 25G, insertion, skew and rx insertion, and the core clock edge that reaches rx registers through the rx test muxes); the targets script was not run on it |
+| own checks | mux pulse, four-state and both scan shifts pass; flat timing fails on the routed top of run 20 (hold, setup at 25G, insertion, skew and rx insertion, and the core clock edge that reaches rx registers through the rx test muxes); the targets script fails on insertion, skew, rx insertion and one channel of the new floorplan |
 | scan stitching | the routed top of run 20 has no undriven net, and all 20 chains shift end to end |
 
 ## Building
