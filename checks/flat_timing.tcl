@@ -116,6 +116,60 @@ proc spread {clock pins} {
   return [list $earliest $latest]
 }
 
+# Late clock arrival at the registers that the ports reach through logic alone, as
+# {clock {earliest latest count}}, found from the timed paths that start or end at the ports,
+# since this sta has no all_fanin or all_fanout. An input port gives the register that captures
+# it, an output port the register that launches it.
+proc port_register_arrivals {ports side} {
+  if {$side eq "input"} {
+    set ends [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  }
+  set found {}
+  foreach end $ends {
+    if {$side eq "input"} {
+      if {[$end is_output_delay] || [$end is_path_delay]} {
+        continue
+      }
+      set register [[$end pin] instance]
+    } else {
+      set register [[[[$end path] start_path] pin] instance]
+    }
+    set clock_pin [$register find_pin CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      set clock_pin [$register find_pin clk]
+    }
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      continue
+    }
+    set arrival [clock_arrival $clock_pin]
+    if {![llength $arrival]} {
+      continue
+    }
+    lassign $arrival clock time
+    if {[dict exists $found $clock]} {
+      lassign [dict get $found $clock] earliest latest count
+      dict set found $clock [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}] [incr count]]
+    } else {
+      dict set found $clock [list $time $time 1]
+    }
+  }
+  return $found
+}
+
+proc port_figures {name ports side clock} {
+  set found [port_register_arrivals $ports $side]
+  if {![dict exists $found $clock]} {
+    fail "$name ports reach no register of $clock"
+    return
+  }
+  lassign [dict get $found $clock] earliest latest count
+  figure ${name}_registers $count
+  figure ${name}_arrival_min_ps [format %.1f $earliest]
+  figure ${name}_arrival_max_ps [format %.1f $latest]
+}
+
 if {[catch {
   # libraries and netlists
   suppress_msg 1212
@@ -247,7 +301,23 @@ if {[catch {
     if {[lindex $mux 0] ne $core_clock} {
       error "$core_clock does not reach the core clock mux output"
     }
-    set pins [register_clock_pins $core_clock]
+    # all_registers -clock follows the clock network without the case analysis: in both rates
+    # it lists every register for core_lo_clk and scan_clk as well, and for the mode's core clock
+    # also the partitions' receive registers, which the core tree reaches only through the scan
+    # inputs of the rx test muxes that test_mode closes (2,332 registers in run 20). Those are
+    # the registers of the receive trees, measured below, so the core registers are the others.
+    set receive {}
+    foreach port {0 1 2 3} {
+      foreach pin [register_clock_pins rx_clk_$port] {
+        dict set receive [get_full_name $pin] 1
+      }
+    }
+    set pins {}
+    foreach pin [register_clock_pins $core_clock] {
+      if {![dict exists $receive [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
     set inside [llength [lsearch -all -glob [lmap pin $pins {get_full_name $pin}] u_port*]]
     if {!$inside || $inside == [llength $pins]} {
       fail "core registers: $inside of [llength $pins] in the partitions"
@@ -280,6 +350,33 @@ if {[catch {
     }
     figure rx_insertion_ps [format %.1f $insertion]
     figure rx_skew_ps [format %.1f $skew]
+
+    # clock arrival at the port registers, from the clock's own port, for the connected blocks
+    foreach port {0 1 2 3} {
+      port_figures west_$port [get_ports "rx_data_$port* rx_valid_$port rx_sop_$port rx_eop_$port rx_err_$port rx_empty_$port*"] \
+        input rx_clk_$port
+    }
+    port_figures east [get_ports tx_*] output $core_clock
+    port_figures north [get_ports tod*] input $core_clock
+    foreach port {0 1 2 3} {
+      foreach pin_name {core_clk rx_clk} {
+        set latest -1e30
+        foreach pin [get_pins -of_objects [get_nets u_port$port/$pin_name]] {
+          if {[$pin is_hierarchical] || ![$pin is_load]} {
+            continue
+          }
+          set arrival [clock_arrival $pin]
+          if {[llength $arrival]} {
+            set latest [expr {max($latest, [lindex $arrival 1])}]
+          }
+        }
+        if {$latest < -1e29} {
+          fail "no clock reaches the loads of u_port$port/$pin_name"
+          continue
+        }
+        figure partition_${port}_${pin_name}_arrival_ps [format %.1f $latest]
+      }
+    }
   }
 
   # scan shift, the two clock pins of each partition, taken at the first cells they feed
