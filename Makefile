@@ -211,7 +211,7 @@ final-oita_ifp: $(TOP_RESULTS)/6_final.gds
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
 TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_SOURCE=$(TOP_RESULTS)/6_final.odb \
-  ECO_HOLD_MARGIN=5
+  ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
 	mkdir -p $(@D)

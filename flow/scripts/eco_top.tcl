@@ -98,14 +98,18 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
 
   set mode $::env(REPAIR_MODE)
+  set core_clock [dict get {func_25g core_hi_clk func_10g core_lo_clk scan_shift scan_clk} $mode]
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(TOP_CONSTRAINTS)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file rootname $::env(ECO_SOURCE)].spef
+  proc read_routed_parasitics {} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner [file rootname $::env(ECO_SOURCE)].spef
+    }
   }
+  read_routed_parasitics
   proc mode_summary {label} {
     utl::report [format "%s %s: setup %.1f ps, hold %.1f ps" $label $::env(REPAIR_MODE) \
       [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -150,7 +154,6 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
     set centre_x [expr {$sum_x / [llength $clock_pins]}]
     set centre_y [expr {$sum_y / [llength $clock_pins]}]
-    set core_clock [dict get {func_25g core_hi_clk func_10g core_lo_clk scan_shift scan_clk} $mode]
     set target [expr {[mean_clock_arrival $core_clock slow] - 40.0}]
     set best ""
     foreach inst [$block getInsts] {
@@ -191,6 +194,97 @@ if {$::env(ECO_ACTION) eq "repair"} {
       [llength $clock_pins] [$best getName] $best_cost]
   }
 
+  # wires of the nets that the ECO made or changed
+  # The routed source's parasitics give a net that it lacks no wire at all: with them the tod
+  # leaf's clock pins read 815.6 ps at SS, and sign-off, after routing, 847.3 ps (run 20), which
+  # left 17.4 ps of setup and the tod hold to sign-off. Each net that this stage made or changed
+  # gets the wire capacitance that placement estimates for it (the leaf then reads 828.6 ps);
+  # the resizer estimates the nets that it changes in this session itself.
+  set stream [open $touched_file]
+  set changed_nets [lsearch -all -inline -not -exact \
+    [lsort -unique [concat [split [string trim [read $stream]] "\n"] tod_clock]] {}]
+  close $stream
+  estimate_parasitics -placement
+  set wire_caps {}
+  foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      continue
+    }
+    sta::redirect_string_begin
+    set failed [catch {report_net -digits 4 $name} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      utl::error FLW 29 "report_net $name: $message"
+    }
+    if {![regexp {Wire capacitance: ([0-9.e+]+)(?:-([0-9.e+]+))?} $text -> low high]} {
+      utl::error FLW 27 "no wire capacitance for $name"
+    }
+    dict set wire_caps $name [expr {$high ne "" ? $high : $low}]
+  }
+  read_routed_parasitics
+  dict for {name cap} $wire_caps {
+    set_load $cap [get_nets $name]
+  }
+  utl::report "[dict size $wire_caps] nets made or changed by the ECO get their estimated wire capacitance"
+  mode_summary estimated
+
+  # port hold against sign-off's reference register
+  # A port budget counts from the register nearest the mean clock arrival. With both corners
+  # loaded the constraints pick the register nearest it at every corner at once, while sign-off
+  # times one corner a session and picks the register nearest that corner's mean, which launches
+  # the ports earlier where it is earlier. Hold repair took 5 ps of margin and sign-off still
+  # found the tod inputs 8.4 to 15.4 ps short in every mode (run 20). The ports' minimum input
+  # delay here is lowered by the largest such difference over the corners, so that hold is
+  # repaired against the register that sign-off will use.
+  proc reference_shift {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set chosen [array names ::clock_arrival::chosen $name,*]
+    if {![llength $chosen]} {
+      # no register of this clock at this level, so no reference pin
+      return [list "" 0.0]
+    }
+    if {[llength $chosen] != 1} {
+      utl::error FLW 28 "expected one reference register for $name, found [llength $chosen]"
+    }
+    set reference $::clock_arrival::chosen([lindex $chosen 0])
+    set rising {}
+    dict for {pin corners} $pins {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $found $name]} {
+        dict set rising [sta::get_full_name $pin] [dict get $found $name]
+      }
+    }
+    set label [sta::get_full_name $reference]
+    set shift 0.0
+    dict for {corner mean} $means {
+      set ranked {}
+      dict for {pin corners} $rising {
+        lappend ranked [list [expr {abs([dict get $corners $corner] - $mean)}] $pin]
+      }
+      set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+      set shift [expr {max($shift, [dict get $rising $label $corner] - [dict get $rising $nearest $corner])}]
+    }
+    return [list $reference [sta::time_sta_ui $shift]]
+  }
+  set port_groups {}
+  if {$mode eq "scan_shift"} {
+    # the ports that the constraints time against scan_clk in shift
+    dict set port_groups scan_clk {rx_data_* rx_valid_* rx_sop_* rx_eop_* rx_err_* rx_empty_* rx_rst_n_* tod* core_rst_n scan_in*}
+  } else {
+    dict set port_groups $core_clock tod*
+    foreach port {0 1 2 3} {
+      dict set port_groups rx_clk_$port "rx_data_$port* rx_valid_$port rx_sop_$port rx_eop_$port rx_err_$port rx_empty_$port*"
+    }
+  }
+  dict for {clock patterns} $port_groups {
+    lassign [reference_shift $clock] reference shift
+    utl::report [format "%s ports: sign-off's reference register up to %.1f ps earlier" $clock $shift]
+    if {$shift > 0.0} {
+      set_input_delay -clock $clock -reference_pin $reference -min [expr {-$shift}] [get_ports $patterns]
+    }
+  }
+
   # slew and capacitance against the routed wires, once, with a margin for sign-off's extraction
   set_dont_use $::env(DONT_USE_CELLS)
   if {$first_round} {
@@ -198,7 +292,7 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
 
   if {$mode ne "scan_shift"} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   } else {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   }
