@@ -314,8 +314,11 @@ module ifp_meter_unit
   logic [63:0] state_data;
   logic [15:0] s1_now;
   logic [5:1] s1_match;
-  logic [7:1] s1_timestamp_pick;
-  logic [7:4] s1_committed_pick;
+  // The nearest pick at distance 1 of the timestamp and at distance 4 of the committed bucket
+  // is the match flag itself, since no nearer operation can be found, so those two bits are
+  // not stored twice (their copies were merged by synthesis).
+  logic [7:2] s1_timestamp_pick;
+  logic [7:5] s1_committed_pick;
   logic [7:6] s1_excess_pick;
 
   always_ff @(posedge clk) begin
@@ -328,8 +331,8 @@ module ifp_meter_unit
     s1_clear <= s0_clear;
     s1_now <= now;
     s1_match <= same_meter[5:1];
-    s1_timestamp_pick <= timestamp_pick;
-    s1_committed_pick <= committed_pick;
+    s1_timestamp_pick <= timestamp_pick[7:2];
+    s1_committed_pick <= committed_pick[7:5];
     s1_excess_pick <= excess_pick;
   end
 
@@ -353,19 +356,23 @@ module ifp_meter_unit
   assign state_data = s1_clear ? 64'b0 : config_data[63:0];
   assign {parameter_unused, meter_enable, meter_coupling, meter_cir, meter_cbs, meter_eir, meter_ebs} = parameter_word;
   assign s1_active = s1_bucket && meter_enable;
-  assign timestamp_from_memory = !(|s1_timestamp_pick);
-  assign committed_from_memory = !(|s1_committed_pick);
+  logic [7:1] timestamp_forward;
+  logic [7:4] committed_forward;
+  assign timestamp_forward = {s1_timestamp_pick, s1_match[1]};
+  assign committed_forward = {s1_committed_pick, s1_match[4]};
+  assign timestamp_from_memory = !(|timestamp_forward);
+  assign committed_from_memory = !(|committed_forward);
   assign excess_from_memory = !(|s1_excess_pick);
 
   always_comb begin
     timestamp_in = timestamp_from_memory ? state_word[63:48] : 16'b0;
     for (int distance = 1; distance <= 7; distance++) begin
-      timestamp_in = timestamp_in | (s1_timestamp_pick[distance] ? stage_timestamp[distance+1] : 16'b0);
+      timestamp_in = timestamp_in | (timestamp_forward[distance] ? stage_timestamp[distance+1] : 16'b0);
     end
 
     committed_start = committed_from_memory ? state_word[47:24] : 24'b0;
     for (int distance = 4; distance <= 7; distance++) begin
-      committed_start = committed_start | (s1_committed_pick[distance] ? stage_committed[distance+1] : 24'b0);
+      committed_start = committed_start | (committed_forward[distance] ? stage_committed[distance+1] : 24'b0);
     end
 
     excess_start = excess_from_memory ? state_word[23:0] : 24'b0;
