@@ -22,8 +22,8 @@ Edge   Pins  Layers  First, um  Last, um
 =====  ====  ======  =========  ========
 west   292   M4      37.068     266.508
 east   300   M4      2.604      300.780
-north  48    M5      75.276     115.020
-south  47    M5      82.476     168.588
+north  48    M5      141.996    169.932
+south  47    M5      62.412     138.108
 =====  ====  ======  =========  ========
 
 
@@ -106,68 +106,68 @@ rx_data_3[4]    west   M4     63.180        70
 rx_data_3[5]    west   M4     63.276        71
 rx_data_3[9]    west   M4     63.372        72
 rx_data_3[7]    west   M4     63.468        73
-rx_data_2[50]   west   M4     68.076        74
-rx_data_2[61]   west   M4     68.172        75
-rx_data_2[1]    west   M4     68.268        76
-rx_data_2[33]   west   M4     68.364        77
-rx_data_2[36]   west   M4     68.460        78
-rx_data_2[17]   west   M4     68.556        79
-rx_data_2[44]   west   M4     68.652        80
-rx_data_2[4]    west   M4     68.748        81
-rx_data_2[52]   west   M4     68.844        82
-rx_data_2[39]   west   M4     68.940        83
-rx_data_2[24]   west   M4     69.036        84
-rx_data_2[15]   west   M4     69.132        85
-rx_data_2[30]   west   M4     69.228        86
-rx_data_2[57]   west   M4     69.324        87
-rx_data_2[29]   west   M4     69.420        88
-rx_data_2[16]   west   M4     69.516        89
-rx_data_2[3]    west   M4     69.612        90
-rx_data_2[31]   west   M4     69.708        91
+rx_clk_2        west   M4     68.076        74
+rx_data_2[33]   west   M4     68.172        75
+rx_data_2[41]   west   M4     68.268        76
+rx_data_2[47]   west   M4     68.364        77
+rx_data_2[32]   west   M4     68.460        78
+rx_data_2[36]   west   M4     68.556        79
+rx_data_2[50]   west   M4     68.652        80
+rx_data_2[13]   west   M4     68.748        81
+rx_data_2[37]   west   M4     68.844        82
+rx_data_2[46]   west   M4     68.940        83
+rx_data_2[3]    west   M4     69.036        84
+rx_data_2[16]   west   M4     69.132        85
+rx_data_2[5]    west   M4     69.228        86
+rx_data_2[30]   west   M4     69.324        87
+rx_data_2[48]   west   M4     69.420        88
+rx_data_2[11]   west   M4     69.516        89
+rx_data_2[34]   west   M4     69.612        90
+rx_data_2[57]   west   M4     69.708        91
 rx_data_2[14]   west   M4     69.804        92
 rx_data_2[53]   west   M4     69.900        93
 rx_data_2[20]   west   M4     69.996        94
 rx_data_2[63]   west   M4     70.092        95
-rx_data_2[34]   west   M4     70.188        96
-rx_data_2[13]   west   M4     70.284        97
+rx_data_2[4]    west   M4     70.188        96
+rx_data_2[31]   west   M4     70.284        97
 rx_data_2[10]   west   M4     70.380        98
 rx_data_2[49]   west   M4     70.476        99
-rx_data_2[0]    west   M4     70.572        100
-rx_data_2[47]   west   M4     70.668        101
-rx_data_2[41]   west   M4     70.764        102
-rx_data_2[27]   west   M4     70.860        103
+rx_data_2[2]    west   M4     70.572        100
+rx_data_2[17]   west   M4     70.668        101
+rx_data_2[0]    west   M4     70.764        102
+rx_data_2[6]    west   M4     70.860        103
 rx_data_2[38]   west   M4     70.956        104
 rx_data_2[51]   west   M4     71.052        105
-rx_data_2[2]    west   M4     71.148        106
+rx_data_2[24]   west   M4     71.148        106
 rx_data_2[55]   west   M4     71.244        107
 rx_data_2[18]   west   M4     71.340        108
 rx_data_2[25]   west   M4     71.436        109
-rx_data_2[6]    west   M4     71.532        110
+rx_data_2[52]   west   M4     71.532        110
 rx_data_2[35]   west   M4     71.628        111
-rx_data_2[5]    west   M4     71.724        112
-rx_data_2[32]   west   M4     71.820        113
-rx_data_2[58]   west   M4     71.916        114
-rx_data_2[28]   west   M4     72.012        115
-rx_data_2[48]   west   M4     72.108        116
+rx_data_2[45]   west   M4     71.724        112
+rx_data_2[15]   west   M4     71.820        113
+rx_data_2[19]   west   M4     71.916        114
+rx_data_2[61]   west   M4     72.012        115
+rx_data_2[58]   west   M4     72.108        116
 rx_data_2[26]   west   M4     72.204        117
-rx_data_2[19]   west   M4     72.300        118
-rx_data_2[45]   west   M4     72.396        119
-rx_data_2[11]   west   M4     72.492        120
-rx_data_2[46]   west   M4     72.588        121
-rx_data_2[42]   west   M4     72.684        122
-rx_data_2[37]   west   M4     72.780        123
-rx_data_2[54]   west   M4     72.876        124
-rx_data_2[43]   west   M4     72.972        125
-rx_data_2[62]   west   M4     73.068        126
-rx_data_2[12]   west   M4     73.164        127
-rx_data_2[60]   west   M4     73.260        128
-rx_data_2[40]   west   M4     73.356        129
-rx_data_2[59]   west   M4     73.452        130
-rx_data_2[56]   west   M4     73.548        131
-rx_data_2[21]   west   M4     73.644        132
-rx_data_2[22]   west   M4     73.740        133
-rx_data_2[23]   west   M4     73.836        134
-rx_clk_2        west   M4     73.932        135
+rx_data_2[1]    west   M4     72.300        118
+rx_data_2[42]   west   M4     72.396        119
+rx_data_2[39]   west   M4     72.492        120
+rx_data_2[44]   west   M4     72.588        121
+rx_data_2[29]   west   M4     72.684        122
+rx_data_2[62]   west   M4     72.780        123
+rx_data_2[28]   west   M4     72.876        124
+rx_data_2[40]   west   M4     72.972        125
+rx_data_2[12]   west   M4     73.068        126
+rx_data_2[60]   west   M4     73.164        127
+rx_data_2[43]   west   M4     73.260        128
+rx_data_2[27]   west   M4     73.356        129
+rx_data_2[22]   west   M4     73.452        130
+rx_data_2[54]   west   M4     73.548        131
+rx_data_2[59]   west   M4     73.644        132
+rx_data_2[21]   west   M4     73.740        133
+rx_data_2[56]   west   M4     73.836        134
+rx_data_2[23]   west   M4     73.932        135
 rx_data_2[8]    west   M4     74.028        136
 rx_data_2[9]    west   M4     74.124        137
 rx_empty_2[0]   west   M4     74.220        138
@@ -625,99 +625,99 @@ tx_data_1[18]   east   M4     300.492       297
 tx_data_1[15]   east   M4     300.588       298
 tx_data_1[14]   east   M4     300.684       299
 tx_data_1[12]   east   M4     300.780       300
-tod[28]         north  M5     75.276        1
-tod[34]         north  M5     75.372        2
-tod[33]         north  M5     75.468        3
-tod[29]         north  M5     75.564        4
-tod[41]         north  M5     75.660        5
-tod[37]         north  M5     75.756        6
-tod[45]         north  M5     75.852        7
-tod[42]         north  M5     75.948        8
-tod[38]         north  M5     76.044        9
-tod[43]         north  M5     76.140        10
-tod[30]         north  M5     76.236        11
-tod[46]         north  M5     76.332        12
-tod[32]         north  M5     76.428        13
-tod[35]         north  M5     76.524        14
-tod[40]         north  M5     76.620        15
-tod[36]         north  M5     81.996        16
-tod[39]         north  M5     82.092        17
-tod[4]          north  M5     82.188        18
-tod[31]         north  M5     82.284        19
-tod[44]         north  M5     82.380        20
-tod[27]         north  M5     86.604        21
-tod[25]         north  M5     87.852        22
-tod[26]         north  M5     88.140        23
-tod[0]          north  M5     88.524        24
-tod[9]          north  M5     88.812        25
-tod[22]         north  M5     88.908        26
-tod[2]          north  M5     89.292        27
-tod[6]          north  M5     89.580        28
-tod[7]          north  M5     89.772        29
-tod[24]         north  M5     89.868        30
-tod[21]         north  M5     91.212        31
-tod[20]         north  M5     91.404        32
-tod[23]         north  M5     92.076        33
-tod[19]         north  M5     93.228        34
-tod[18]         north  M5     96.300        35
-tod[17]         north  M5     96.396        36
-tod[16]         north  M5     96.588        37
-tod[15]         north  M5     96.972        38
-tod[13]         north  M5     102.060       39
-tod[12]         north  M5     102.540       40
-tod[14]         north  M5     102.636       41
-tod[11]         north  M5     102.924       42
-tod[10]         north  M5     103.788       43
-tod[8]          north  M5     104.364       44
-tod[1]          north  M5     105.324       45
-tod[3]          north  M5     107.628       46
-tod[5]          north  M5     111.756       47
-tod[47]         north  M5     115.020       48
-scan_clk        south  M5     82.476        1
-scan_en         south  M5     82.572        2
-test_mode       south  M5     82.668        3
-core_hi_clk     south  M5     91.452        4
-core_clk_sel    south  M5     93.708        5
-core_lo_clk     south  M5     97.452        6
-core_rst_n      south  M5     106.380       7
-scan_in[12]     south  M5     138.636       8
-scan_in[14]     south  M5     138.732       9
-scan_out[13]    south  M5     138.828       10
-scan_in[15]     south  M5     138.924       11
-scan_out[12]    south  M5     139.020       12
-scan_out[19]    south  M5     139.116       13
-scan_out[2]     south  M5     139.212       14
-scan_out[15]    south  M5     139.308       15
-scan_out[18]    south  M5     139.404       16
-scan_out[3]     south  M5     139.500       17
-scan_in[2]      south  M5     139.596       18
-scan_in[1]      south  M5     139.692       19
-scan_out[0]     south  M5     139.788       20
-scan_out[14]    south  M5     139.884       21
-scan_out[16]    south  M5     139.980       22
-scan_out[17]    south  M5     140.076       23
-scan_in[13]     south  M5     140.172       24
-scan_in[3]      south  M5     140.268       25
-scan_out[1]     south  M5     140.364       26
-scan_in[0]      south  M5     140.460       27
-scan_in[16]     south  M5     140.556       28
-scan_in[17]     south  M5     140.652       29
-scan_in[18]     south  M5     140.748       30
-scan_in[19]     south  M5     140.844       31
-scan_in[10]     south  M5     167.148       32
-scan_out[9]     south  M5     167.244       33
-scan_out[8]     south  M5     167.340       34
-scan_out[7]     south  M5     167.436       35
-scan_out[6]     south  M5     167.532       36
-scan_out[5]     south  M5     167.628       37
-scan_out[4]     south  M5     167.724       38
-scan_out[11]    south  M5     167.820       39
-scan_out[10]    south  M5     167.916       40
-scan_in[9]      south  M5     168.012       41
-scan_in[8]      south  M5     168.108       42
-scan_in[7]      south  M5     168.204       43
-scan_in[6]      south  M5     168.300       44
-scan_in[5]      south  M5     168.396       45
-scan_in[4]      south  M5     168.492       46
-scan_in[11]     south  M5     168.588       47
+tod[41]         north  M5     141.996       1
+tod[45]         north  M5     142.092       2
+tod[42]         north  M5     142.764       3
+tod[46]         north  M5     142.860       4
+tod[43]         north  M5     142.956       5
+tod[39]         north  M5     143.628       6
+tod[44]         north  M5     145.164       7
+tod[40]         north  M5     145.932       8
+tod[47]         north  M5     148.140       9
+tod[36]         north  M5     149.388       10
+tod[38]         north  M5     149.580       11
+tod[37]         north  M5     149.676       12
+tod[34]         north  M5     150.444       13
+tod[33]         north  M5     150.540       14
+tod[32]         north  M5     150.732       15
+tod[35]         north  M5     151.020       16
+tod[31]         north  M5     152.076       17
+tod[29]         north  M5     153.996       18
+tod[30]         north  M5     154.092       19
+tod[27]         north  M5     155.916       20
+tod[28]         north  M5     156.492       21
+tod[26]         north  M5     156.588       22
+tod[25]         north  M5     158.604       23
+tod[24]         north  M5     159.564       24
+tod[22]         north  M5     160.332       25
+tod[21]         north  M5     160.812       26
+tod[1]          north  M5     160.908       27
+tod[0]          north  M5     161.100       28
+tod[20]         north  M5     161.292       29
+tod[23]         north  M5     161.388       30
+tod[2]          north  M5     162.348       31
+tod[19]         north  M5     162.444       32
+tod[3]          north  M5     163.404       33
+tod[16]         north  M5     164.364       34
+tod[17]         north  M5     164.556       35
+tod[18]         north  M5     164.844       36
+tod[4]          north  M5     165.516       37
+tod[15]         north  M5     168.300       38
+tod[6]          north  M5     168.396       39
+tod[5]          north  M5     168.876       40
+tod[14]         north  M5     169.260       41
+tod[7]          north  M5     169.356       42
+tod[10]         north  M5     169.452       43
+tod[9]          north  M5     169.548       44
+tod[12]         north  M5     169.644       45
+tod[13]         north  M5     169.740       46
+tod[11]         north  M5     169.836       47
+tod[8]          north  M5     169.932       48
+scan_out[3]     south  M5     62.412        1
+scan_in[12]     south  M5     62.508        2
+scan_out[1]     south  M5     62.604        3
+scan_out[14]    south  M5     62.700        4
+scan_in[3]      south  M5     62.796        5
+scan_out[0]     south  M5     62.892        6
+scan_in[13]     south  M5     62.988        7
+scan_in[15]     south  M5     63.084        8
+scan_out[13]    south  M5     63.180        9
+scan_in[14]     south  M5     63.276        10
+scan_in[2]      south  M5     63.372        11
+scan_out[12]    south  M5     63.468        12
+scan_out[15]    south  M5     63.564        13
+scan_out[2]     south  M5     63.660        14
+scan_in[1]      south  M5     63.756        15
+scan_in[0]      south  M5     63.852        16
+scan_in[16]     south  M5     63.948        17
+scan_in[17]     south  M5     64.044        18
+scan_in[18]     south  M5     64.140        19
+scan_in[19]     south  M5     64.236        20
+scan_in[10]     south  M5     71.436        21
+scan_out[9]     south  M5     71.532        22
+scan_out[8]     south  M5     71.628        23
+scan_out[7]     south  M5     71.724        24
+scan_out[6]     south  M5     71.820        25
+scan_out[5]     south  M5     71.916        26
+scan_out[4]     south  M5     72.012        27
+scan_out[19]    south  M5     72.108        28
+scan_out[18]    south  M5     72.204        29
+scan_out[17]    south  M5     72.300        30
+scan_out[16]    south  M5     72.396        31
+scan_out[11]    south  M5     72.492        32
+scan_out[10]    south  M5     72.588        33
+scan_in[9]      south  M5     72.684        34
+scan_in[8]      south  M5     72.780        35
+scan_in[7]      south  M5     72.876        36
+scan_in[6]      south  M5     72.972        37
+scan_in[5]      south  M5     73.068        38
+scan_in[4]      south  M5     73.164        39
+scan_in[11]     south  M5     73.260        40
+scan_clk        south  M5     129.132       41
+scan_en         south  M5     129.228       42
+test_mode       south  M5     129.324       43
+core_rst_n      south  M5     132.012       44
+core_hi_clk     south  M5     132.108       45
+core_clk_sel    south  M5     135.180       46
+core_lo_clk     south  M5     138.108       47
 ==============  =====  =====  ============  =====
