@@ -207,22 +207,33 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_ECO_RESULTS)/6_fin
 final-oita_ifp: $(TOP_RESULTS)/6_final.gds
 
 # ECO rounds on the routed top, one session a mode with the others' edits kept, then one
-# session that routes the touched nets, kept as the flow variant eco
-TOP_ECO = $(TOP) FLOW_VARIANT=eco
+# session that routes the touched nets, kept as the flow variant eco. A second pass starts from
+# the first one's routed layout, whose parasitics then cover the nets that the first pass made
+# (the first pass's estimate of them left 9 ps of setup and 5 ps of hold, run 21), and is kept
+# as the flow variant eco2.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
-TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_SOURCE=$(TOP_RESULTS)/6_final.odb \
-  ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
+TOP_ECO_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
+
+# $(call top_eco,VARIANT,SOURCE DATABASE)
+define top_eco
+	mkdir -p $(@D)
+	rm -f $(@D)/6_eco_work.odb
+	for mode in func_10g scan_shift func_25g; do \
+	  $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
+	done
+	$(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route
+	$(TOP) FLOW_VARIANT=$1 do-6_report do-gds
+endef
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
-	mkdir -p $(@D)
-	rm -f $(TOP_ECO_RESULTS)/6_eco_work.odb
-	for mode in func_10g scan_shift func_25g; do \
-	  $(TOP_ECO_RUN) ECO_ACTION=repair REPAIR_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
-	done
-	$(TOP_ECO_RUN) ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route
-	$(TOP_ECO) do-6_report do-gds
+	$(call top_eco,eco,$(TOP_RESULTS)/6_final.odb)
 
-eco-oita_ifp: $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
+	$(call top_eco,eco2,$(TOP_ECO_RESULTS)/6_final.odb)
+
+eco-oita_ifp: $(TOP_ECO2_RESULTS)/6_final.gds
 
 # every level to GDS, then sign-off and the project's own checks
 .PHONY: layout signoff handoff
@@ -241,7 +252,7 @@ HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_MODES = func_25g func_10g scan_shift
 HANDOFF_CORNERS = slow typ fast
 PORT_FINAL = $(PORT_ECO_RESULTS)
-TOP_FINAL = $(TOP_ECO_RESULTS)
+TOP_FINAL = $(TOP_ECO2_RESULTS)
 PORT_HANDOFF = $(HANDOFF)/ifp_port
 TOP_HANDOFF = $(HANDOFF)/oita_ifp
 

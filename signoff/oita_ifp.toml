@@ -2,9 +2,9 @@ include = "signoff/oita_ifp.limits.toml"
 design = "design.json"
 patience = 3
 
-# the ECO round's layout; "-D stage=base" judges the routed layout ahead of it
+# the layout after the ECO passes; "-D stage=base" judges the routed layout ahead of them
 [vars]
-stage = "eco"
+stage = "eco2"
 
 [files]
 synth = "build/flow/oita_ifp/results/asap7/oita_ifp/base/1_2_yosys.v"

@@ -122,7 +122,9 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # (run 20), past the port skew limit and the tod hold. They get a leaf of their own, fed from the
   # tree net within 80 um whose arrival is nearest the mean top flop's less one leaf stage. A
   # BUFx12f there gave the 48 clock pins 61.5 ps of slew at TT, over the 60 ps limit (run 20).
-  if {$first_round} {
+  if {$first_round && [$block findInst tod_clock_leaf] ne "NULL"} {
+    utl::report "the tod registers have their leaf already"
+  } elseif {$first_round} {
     set clock_pins {}
     foreach bterm [$block getBTerms] {
       if {![string match tod* [$bterm getName]]} {
@@ -200,17 +202,8 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # left 17.4 ps of setup and the tod hold to sign-off. Each net that this stage made or changed
   # gets the wire capacitance that placement estimates for it (the leaf then reads 828.6 ps);
   # the resizer estimates the nets that it changes in this session itself.
-  set stream [open $touched_file]
-  set changed_nets [lsearch -all -inline -not -exact \
-    [lsort -unique [concat [split [string trim [read $stream]] "\n"] tod_clock]] {}]
-  close $stream
-  estimate_parasitics -placement
-  set wire_caps {}
-  foreach name $changed_nets {
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-      continue
-    }
+  # the wire capacitance of a net as timed now, the largest over the corners
+  proc wire_cap {name} {
     sta::redirect_string_begin
     set failed [catch {report_net -digits 4 $name} message]
     set text [sta::redirect_string_end]
@@ -220,13 +213,32 @@ if {$::env(ECO_ACTION) eq "repair"} {
     if {![regexp {Wire capacitance: ([0-9.e+]+)(?:-([0-9.e+]+))?} $text -> low high]} {
       utl::error FLW 27 "no wire capacitance for $name"
     }
-    dict set wire_caps $name [expr {$high ne "" ? $high : $low}]
+    return [expr {$high ne "" ? $high : $low}]
   }
-  read_routed_parasitics
-  dict for {name cap} $wire_caps {
-    set_load $cap [get_nets $name]
+  # Nets that the routed source annotates keep its wires; the others get the estimate.
+  proc annotate_wires {names} {
+    estimate_parasitics -placement
+    set wire_caps {}
+    foreach name $names {
+      if {[get_nets -quiet $name] ne ""} {
+        dict set wire_caps $name [wire_cap $name]
+      }
+    }
+    read_routed_parasitics
+    set count 0
+    dict for {name cap} $wire_caps {
+      if {[wire_cap $name] == 0.0} {
+        set_load $cap [get_nets $name]
+        incr count
+      }
+    }
+    utl::report "$count of [dict size $wire_caps] nets made or changed by the ECO have no routed wire and get their estimated wire capacitance"
   }
-  utl::report "[dict size $wire_caps] nets made or changed by the ECO get their estimated wire capacitance"
+  set stream [open $touched_file]
+  set changed_nets [lsearch -all -inline -not -exact \
+    [lsort -unique [concat [split [string trim [read $stream]] "\n"] tod_clock]] {}]
+  close $stream
+  annotate_wires $changed_nets
   mode_summary estimated
 
   # port hold against sign-off's reference register
@@ -289,6 +301,72 @@ if {$::env(ECO_ACTION) eq "repair"} {
   set_dont_use $::env(DONT_USE_CELLS)
   if {$first_round} {
     repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+    # nets that repair_design leaves over the slew limit
+    # A BUFx24 with 70 loads gave them up to 342 ps of slew at FF after the ECO stages of runs
+    # 20 and 21, which the resizer's moves did not mend. Each data net with a pin still over
+    # 300 ps at some corner gets a second driver, of the same cell, for the half of its loads
+    # that lies farther from the first, placed at their centre.
+    set_max_transition 300 [current_design]
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -violators} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      utl::error FLW 30 "report_check_types: $message"
+    }
+    set slow_nets {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+          dict set slow_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    set split 0
+    estimate_parasitics -placement
+    foreach name [dict keys $slow_nets] {
+      set net [$block findNet $name]
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      if {$driver eq "" || [llength $loads] < 2} {
+        continue
+      }
+      lassign [driver_point [lindex $loads 0]] driver_x driver_y
+      set ranked {}
+      foreach load $loads {
+        lassign [pin_point $load] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+      }
+      insert_buffer -buffer_cell [$master getName] -load_pins [lmap entry $far {lindex $entry 1}] \
+        -location [clear_point [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] \
+        -buffer_name slew_split_$split -net_name slew_split_$split
+      lappend changed_nets $name slew_split_$split
+      incr split
+    }
+    utl::report "$split nets over 300 ps of slew got a second driver"
+    if {$split} {
+      annotate_wires $changed_nets
+    }
   }
 
   if {$mode ne "scan_shift"} {
@@ -378,5 +456,10 @@ if {$::env(ECO_ACTION) eq "repair"} {
   global_connect
   check_placement
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  # the flow's constraints as the source layout kept them (a pass of this stage keeps 6_1_fill.sdc)
+  set source_sdc [file rootname $::env(ECO_SOURCE)].sdc
+  if {![file exists $source_sdc]} {
+    set source_sdc [file join [file dirname $::env(ECO_SOURCE)] 6_1_fill.sdc]
+  }
+  file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
