@@ -183,15 +183,40 @@ if {[catch {
     read_verilog $netlist
   }
   link_design oita_ifp
-  read_all_parasitics
 
   # constraints, read as in sign-off
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $corner
   set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
-  set ::clock_tree_built $propagated
+  # The port budgets count from the register nearest the mean clock arrival. Here that mean would
+  # take in the partitions' registers as well, which the top's sign-off times through their
+  # Liberty view: on the routed top of run 21 it put the tod reference 670.8 ps after the pin
+  # against about 800 ps in sign-off, and the ports failed hold by up to 76 ps for that alone.
+  # So the constraints are read without a reference here, and with a propagated tree each port
+  # delay is then set again against the register that the top's sign-off chose for this mode and
+  # corner, as its timing session wrote it.
+  set ::clock_tree_built 0
   cd $::env(FLAT_ROOT)
   source constraints/oita_ifp.sdc
+  if {$propagated} {
+    set effective $::env(FLAT_ROOT)/build/signoff/oita_ifp/timing/$mode/$corner/effective.sdc
+    if {![file readable $effective]} {
+      error "no constraints of the top's sign-off in $effective"
+    }
+    set stream [open $effective]
+    set referenced 0
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^set_(input|output)_delay .* -reference_pin } $line]} {
+        eval [string map {" -add_delay" ""} $line]
+        incr referenced
+      }
+    }
+    close $stream
+    if {!$referenced} {
+      error "no port delay with a reference pin in $effective"
+    }
+    figure referenced_port_delays $referenced
+  }
 
   # partition crossings
   # The receive FIFO and reset synchronizers inside each partition pass between its two clocks.
@@ -223,6 +248,9 @@ if {[catch {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+  # The parasitics are read once, after the constraints: read a second time with no timing in
+  # between, the partitions' nets carried their wires twice (18.9 fF against 13.6 fF on one net
+  # of run 21, 94 ps of setup on its path).
   read_all_parasitics
 
   set report [open $out/$mode.$corner.rpt w]
