@@ -44,10 +44,14 @@ are listed in *oita_ifp pin order*. Those of the partition are listed in
 Port budgets
 ============
 
-Every budget counts from the mean arrival of the clock at the block's own port
-registers, not from the clock pin. The minimum delay is 0 on every port, so a
-connected block must hold its data until the clock edge has reached those
-registers. Each input is driven by ``BUFx4_ASAP7_75t_R`` in the constraints and
+Every budget counts from the clock's arrival at one register of the top, the
+one nearest the mean arrival over the top's registers of that clock, not from
+the clock pin; the hand-off SDC names it with ``-reference_pin`` for each mode.
+A clock that reaches no register of the top (the rx clocks) counts from its
+pin. Sign-off holds every register on a port path within 5% of the period of
+that mean at every corner. The minimum delay is 0 on every port, so a
+connected block must hold its data until the clock edge has reached the
+block's registers. Each input is driven by ``BUFx4_ASAP7_75t_R`` in the constraints and
 each output is loaded with 10 fF.
 
 .. list-table::
@@ -96,8 +100,9 @@ Clocks of the connected blocks
 ==============================
 
 Because the budgets count from the block's own clock arrival, the queue
-manager's capture registers must be clocked at the mean insertion delay of the
-east port registers below, for the same mode and corner. A capture clock that
+manager's capture registers must be clocked at the block's mean insertion
+delay, which the east port registers below bracket, for the same mode and
+corner. A capture clock that
 arrives d ps later takes d ps from the hold margin of the east outputs, and one
 that arrives d ps earlier takes d ps from the queue manager's 0.341 ns (0.512 ns
 at 10G). The MAC and the time-of-day source are bound in the same way, against
@@ -105,38 +110,98 @@ the west and north port registers. A MAC that launches its data on the edge it
 sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
-The arrival figures are measured on the routed top, from the clock pin to the
-mean arrival at the registers.
+The figures below are measured by flat timing (``checks/flat_timing.sh``) on
+the routed top of run 21 (second ECO pass, scripts of e916aa3), with both
+levels' netlists and sign-off parasitics in one session. Each gives the
+earliest and the latest clock arrival, late and rising, at the registers that a
+group of ports reaches through logic alone, from the clock's own pin: the
+capturing registers of an input group, the launching registers of an output
+group. The figures rest on the typical-only SRAM views only where a tree passes
+beside them, but like every figure of the top they are estimates. The core
+clocks reach the mux output 244.8 ps (25G) and 256.5 ps (10G) after their pins
+at SS, and 137.3 and 145.9 ps at FF. The mean arrival over the top's registers,
+from which the core budgets count, is 762.7 ps (25G) and 773.6 ps (10G) at SS,
+and 413.6 and 421.7 ps at FF (sign-off of run 21).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 14 14 14 14
+   :widths: 28 18 18 18 18
 
    * - Registers, from clock pin
-     - Planned
      - 25G, SS
      - 25G, FF
      - 10G, SS
      - 10G, FF
-   * - east port registers, from ``core_hi_clk`` (25G) or ``core_lo_clk``
-       (10G)
-     - about 570 ps after the mux
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``tod`` register, from ``core_hi_clk`` (25G) or ``core_lo_clk`` (10G)
-     - about 560 ps after the mux
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - west port registers, from ``rx_clk_P``
-     - at most 350 ps
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+   * - east, ``tx_*`` (300 registers), from ``core_hi_clk`` (25G) or
+       ``core_lo_clk`` (10G)
+     - 744.1 to 783.2 ps
+     - 422.5 to 448.0 ps
+     - 755.8 to 794.9 ps
+     - 431.1 to 456.6 ps
+   * - north, ``tod`` (48 registers), from the same core clock
+     - 835.2 to 842.4 ps
+     - 450.6 to 457.8 ps
+     - 846.9 to 854.1 ps
+     - 459.2 to 466.4 ps
+   * - west, port 0 (576 registers), from ``rx_clk_0``
+     - 131.4 to 259.5 ps
+     - 67.2 to 135.1 ps
+     - 131.4 to 259.5 ps
+     - 67.2 to 135.1 ps
+   * - west, port 1, from ``rx_clk_1``
+     - 267.5 to 395.7 ps
+     - 145.5 to 213.4 ps
+     - 267.5 to 395.7 ps
+     - 145.5 to 213.4 ps
+   * - west, port 2, from ``rx_clk_2``
+     - 313.4 to 441.5 ps
+     - 181.8 to 249.7 ps
+     - 313.4 to 441.5 ps
+     - 181.8 to 249.7 ps
+   * - west, port 3, from ``rx_clk_3``
+     - 132.1 to 260.3 ps
+     - 67.7 to 135.6 ps
+     - 132.1 to 260.3 ps
+     - 67.7 to 135.6 ps
+
+The west spread within a port is the receive FIFO: its entry registers sit
+behind a clock gate and two more buffers, about 128 ps at SS after the
+registers that take the MAC's inputs first. The clock also reaches each
+partition's pins at these times (latest first load, core clock / rx clock):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Partition pins
+     - 25G, SS
+     - 25G, FF
+     - 10G, SS
+     - 10G, FF
+   * - ``u_port0`` ``core_clk`` / ``rx_clk``
+     - 464.4 / 58.1 ps
+     - 272.0 / 29.6 ps
+     - 476.1 / 58.1 ps
+     - 280.6 / 29.6 ps
+   * - ``u_port1``
+     - 486.1 / 191.6 ps
+     - 281.3 / 106.8 ps
+     - 497.8 / 191.6 ps
+     - 289.9 / 106.8 ps
+   * - ``u_port2``
+     - 496.1 / 236.9 ps
+     - 289.0 / 142.9 ps
+     - 507.8 / 236.9 ps
+     - 297.7 / 142.9 ps
+   * - ``u_port3``
+     - 465.9 / 58.5 ps
+     - 273.3 / 29.9 ps
+     - 477.7 / 58.5 ps
+     - 281.9 / 29.9 ps
+
+The rx clocks of ports 1 and 2 cross about 205 um from their west pins to
+their partitions, so their registers lie beyond the specification's 350 ps of
+rx insertion (open, see the README).
 
 
 Power-up and configuration
@@ -458,7 +523,7 @@ drops add.
      - Measured
    * - total power of the block, ``func_25g``
      -
-     - 101.8 mW at SS (run 20, sign-off after the ECO stage, estimate)
+     - 101.8 mW at SS (run 21, sign-off after the second ECO pass, estimate)
    * - total power of the block, ``func_10g``
      -
      - not measured
@@ -467,7 +532,7 @@ drops add.
      - 0.24% on VDD, 0.32% on VSS (run 16)
    * - static IR drop in the top
      - 2% of each rail
-     - 0.91% on VDD, 0.90% on VSS (run 20, estimate)
+     - 0.91% on VDD, 0.89% on VSS (run 21, estimate)
 
 
 Hand-off views
@@ -533,17 +598,19 @@ serves every timing corner.
 Known limits
 ============
 
-- The block is not signed off. The partition passes sign-off (run 16), but the
-  top's sign-off is open, and the hand-off views come from its best routed
-  database.
+- Both levels pass sign-off (run 21), but the block does not meet every target
+  of its specification: core insertion and skew across the hierarchy, rx
+  insertion of ports 1 and 2 and one channel of the floorplan are open, and
+  flat timing misses hold at partition boundaries (see the README). No release
+  has been made, and the hand-off views come from the layout of run 21.
 - The SRAM Liberty views are typical only and carry a 10% derate, so every
   timing, power and IR-drop figure that rests on them is an estimate. The kit's
   register-file model has the wrong ports, and simulation uses a model with the
   macro's name and pins instead.
-- On the routed top of run 17 the core tree misses its limits of 595 ps
-  insertion and 100 ps skew, and shift-mode hold misses on paths from
-  ``scan_in`` and ``core_rst_n``. The test and clock ports have no buffers
-  there.
+- On the routed top of run 21 the core tree reaches its flops up to 654.4 ps
+  after the mux at SS (limit 595 ps), with 175.8 ps of skew across the
+  hierarchy (limit 100 ps), and the rx clocks of ports 1 and 2 reach theirs
+  395.7 and 441.5 ps after their pins (limit 350 ps).
 - The host cannot read the tables back. A command that arrives during a clear
   is discarded without notice.
 - The learning queue drops requests when it is full, the higher ports first,

@@ -200,10 +200,19 @@ typical-only SRAM views and are estimates.
      - 0 (3 extra rounds)
      - 0 router violations
      - 8,082.5 um\ :sup:`2` of cells before the ECO
+   * - 21
+     - oita_ifp, ECO stage again on the routed top of run 20, then a second ECO pass on its result; full sign-off
+     - 2994a64, ECO e916aa3
+     - +1.0 (sign-off, second pass; -9.0 after the first)
+     - 0
+     - +5.4 (-4.9 after the first pass)
+     - 0 (ECO routes)
+     - 0 router violations, DRC deck passed
+     - 8,104.8 um\ :sup:`2` of cells
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
-``14_top_clock_tree.rst``, ``15_top_closure.rst``.
+``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``.

@@ -12,69 +12,75 @@ FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 
 ![oita_ifp after routing](runs/oita_ifp_routed.png)
 
-The top after routing and its ECO stage (run 20): partitions in grey in the
+The top after routing and its two ECO passes (run 21): partitions in grey in the
 corners, SRAMs in blue, standard cells in green, pins in magenta.
 
-**The design is not signed off.** The partition is signed off: run 16 gave SIGNOFF PASS
-with 26 checks passed at af039c1, and the partition rebuilt from a clean build
-folder at 7f74139 gave SIGNOFF PASS again with 27 checks passed and the same
-figures. The top was routed on its new floorplan with designed clock trees and
-repair in every mode, and taken through a scripted ECO stage (run 20: tree to detailed routing with the
-scripts of 2994a64, the ECO stage with those of c0505db). Its sign-off run, with every check
-but the function group that CI runs on each landing, gave SIGNOFF FAIL: the clock
-slew of the new `tod` leaf (61.5 ps at TT, against 60 ps) failed, and three items stayed open:
-setup at 25G (-17.4 ps on 13 endpoints), hold on the `tod` inputs (-8 to -15 ps
-in every mode) and slew (8 pins at SS, the scan input buffers), besides the RTL
-comparison of 56 meter registers. The misses are listed in `signoff/pending`.
+**Both levels pass sign-off, but the design does not yet meet every target of
+the specification.** The partition gave SIGNOFF PASS in run 16 (af039c1), on a
+clean rebuild at 7f74139, and again in run 21 on the current RTL (27 checks
+passed). The top, routed on its new floorplan with designed clock trees (tree
+to detailed routing with the scripts of 2994a64) and taken through two ECO
+passes (scripts of e916aa3), gave SIGNOFF PASS with all 29 checks passed in run
+21, the function group included: worst setup +1.0 ps, worst hold +5.4 ps. Still
+open, in `signoff/pending` and the table below: the project's own targets of
+core insertion (654.4 ps against 595 ps) and core skew (175.8 ps against 100 ps)
+across the hierarchy, rx insertion of ports 1 and 2 (441.5 ps against 350 ps),
+one channel of the floorplan, and flat timing, whose hold misses by up to 41 ps
+at partition boundaries that sign-off times by the partitions' Liberty views.
+No release has been made.
 
 RTL is frozen at df9f4aa. Later RTL changes need a reason from a report, a
-review finding or a failing test. The one since then, at eb46f50, declares the
-meter's stage timestamps as a packed array, because sign-off's RTL comparison
-could not pair their registers (run 17).
+review finding or a failing test. Since then, eb46f50 declared the meter's stage
+timestamps as a packed array (run 17), and 4e80114 reads two forwarding picks of
+the meter from the match flags that synthesis had merged them into, so that
+sign-off's RTL comparison can pair every register (run 21).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -44.4 ps (slow corner) | runs 10 and 12, 004349f |
-| core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp -17.4 ps on 13 endpoints after the ECO stage, -24.2 ps on 50 before it (open, estimate) | run 16, af039c1; run 20, 2994a64 and c0505db |
-| hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp -8.4 to -15.4 ps on the tod inputs in every mode after the ECO stage, -53.1 ps before it (open, estimate) | run 16, af039c1; run 20, 2994a64 and c0505db |
-| core insertion from the mux | at most 595 ps | 658.7 ps at SS, 369.8 ps at FF, flat (open, estimate) | run 20, flat timing, c0505db |
-| core skew across the hierarchy | at most 100 ps | 180.4 ps at SS, 97.4 ps at FF, flat (open, estimate) | run 20, flat timing, c0505db |
-| rx insertion and skew | at most 350 ps and 80 ps | 441.6 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.4 ps for ports 0 and 3; skew 9.1 ps, at SS, flat | run 20, flat timing, c0505db |
-| scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 4.8 ps at SS and 4.6 ps at FF, flat | run 20, flat timing, c0505db |
+| core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp +1.0 ps after the second ECO pass, -9.0 ps after the first (estimate) | run 16, af039c1; run 21, 2994a64 and e916aa3 |
+| hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp +5.4 ps (estimate) | run 16, af039c1; run 21, 2994a64 and e916aa3 |
+| core insertion from the mux | at most 595 ps | 654.4 ps at SS, 367.3 ps at FF, flat (open, estimate) | run 21, flat timing, e916aa3 |
+| core skew across the hierarchy | at most 100 ps | 175.8 ps at SS, 94.8 ps at FF, flat (open, estimate) | run 21, flat timing, e916aa3 |
+| rx insertion and skew | at most 350 ps and 80 ps | 441.5 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.3 ps for ports 0 and 3; skew 9.1 ps, at SS, flat | run 21, flat timing, e916aa3 |
+| scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 4.7 ps at SS and 4.5 ps at FF, flat | run 21, flat timing, e916aa3 |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
-| top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,345 synthesized, buffers and ties aside, within 1.5 times the plan | run 20, targets script, c0505db |
+| top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,345 synthesized, buffers and ties aside, within 1.5 times the plan | run 21, targets script, e916aa3 |
 | outline area | at most 3,560 um2 partition, 74,400 um2 top | 3,529 um2 and 73,680 um2 | floorplan of runs 16 and 18 |
 | starting utilization | 58% partition, 53% top | 58.0%, 53.0% | runs 16 and 17, targets script |
 | outline aspect | height 1.25 x width | 1.250, 1.250 | runs 16 and 17, targets script |
-| channels between hard objects | under 10 um | 33.54 um between the east VLAN bank and the odd meter state SRAM, which face each other over 0.2 um (open); 8.50 um on the first floorplan | run 20, targets script; run 17 |
-| SLVT share | at most 25% of cells | 10.6% partition, 6.1% top, 8.3% over the whole block | runs 16 and 20, targets script |
-| static IR drop | 1% partition, 2% top | 0.32% partition; top 0.91% on VDD and 0.90% on VSS (estimate) | run 16, sign-off; run 20, sign-off, c0505db |
+| channels between hard objects | under 10 um | 33.54 um between the east VLAN bank and the odd meter state SRAM, which face each other over 0.2 um (open); 8.50 um on the first floorplan | run 21, targets script; run 17 |
+| SLVT share | at most 25% of cells | 10.6% partition, 6.1% top, 8.3% over the whole block | runs 16 and 21, targets script |
+| static IR drop | 1% partition, 2% top | 0.32% partition; top 0.91% on VDD and 0.89% on VSS (estimate) | run 16 and run 21, sign-off; run 21, targets script |
 | frame interval, saturation | at most 16 core cycles | 16 | bench, af039c1 |
 | latency at the east edge | 32 cycles for every word | spread of 1 cycle from rx pin to tx pin over every run | bench, af039c1 |
 | clock-mux pulses | none under 426.6655 ps in 2,000 switches | shortest 426.667 ps | mux pulse test, af039c1 |
 | control outputs after reset | never unknown | 0 unknown in 400 cycles | four-state check, af039c1 |
-| scan chains of the routed layout | every chain shifts a pattern end to end | 4 of 4 in the partition, 20 of 20 at the top, 0 errors | scan shift check, run 16 and run 20 (c0505db) |
+| scan chains of the routed layout | every chain shifts a pattern end to end | 4 of 4 in the partition, 20 of 20 at the top, 0 errors | scan shift check, run 16 and run 21 (e916aa3) |
 | bench | every run passes | 12 of 12 at both levels, and the partition's configuration and slot benches; mutants pass at both levels | 1bf1e5f |
-| line and branch coverage | at least 90% | ifp_port 99.1% and 97.1%, oita_ifp 99.3% and 97.8% | coverage check, af039c1 |
+| line and branch coverage | at least 90% | ifp_port 99.1% and 97.1% (af039c1), oita_ifp 99.3% and 97.8% (run 21) | coverage check |
 
-Figures of the top rest on the typical-only SRAM views and are estimates.
+Figures of the top rest on the typical-only SRAM views and are estimates. The
+top's figures of run 21 come from its layout through routing with the scripts of
+2994a64, the two ECO passes with those of e916aa3, and the checks of 1107225.
 Flat timing reads both levels' final netlists and sign-off parasitics in one
-session, with the partitions' own crossing bounds.
+session, with the partitions' own crossing bounds and the port budgets' reference
+registers of the top's sign-off.
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, review table, integration notes | written (`doc/`) |
+| specification, interface, review table, integration notes | written (`doc/`); the integration notes give the clock arrival at the port registers from run 21 |
 | reference model and bench | 12 runs at the top, and benches of the configuration bus and of the slots at the partition, all pass; coverage checked in CI at both levels |
-| RTL | complete at full size; frozen at df9f4aa |
+| RTL | complete at full size; frozen at df9f4aa, with the two changes named above |
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
-| partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, and again on a clean rebuild at 7f74139 with the same figures |
-| top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations and taken through the ECO stage (run 20); sign-off of every check but the function group: setup, hold, slew and the tod clock slew miss, and the RTL comparison leaves 56 registers, as listed in `signoff/pending` |
-| own checks | mux pulse, four-state and both scan shifts pass; flat timing fails on the routed top of run 20 (hold, setup at 25G, insertion, skew and rx insertion, and the core clock edge that reaches rx registers through the rx test muxes); the targets script fails on insertion, skew, rx insertion and one channel of the new floorplan |
-| scan stitching | the routed top of run 20 has no undriven net, and all 20 chains shift end to end |
+| partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, on a clean rebuild at 7f74139, and again on the current RTL in run 21 |
+| top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations (run 20) and taken through two ECO passes (run 21); SIGNOFF PASS with every check, the function group included (run 21, 29 checks); the tree targets, rx insertion and one channel stay open, as listed in `signoff/pending` |
+| own checks | mux pulse, four-state and both scan shifts pass on the layouts of run 21; flat timing fails on hold across partition boundaries (up to -41.2 ps, in shift) and on core insertion, core skew and rx insertion; the targets script fails on those three and on one channel of the new floorplan |
+| scan stitching | the routed top of run 21 has no undriven net, and all 20 chains shift end to end |
 
 ## Building
 
@@ -104,11 +110,12 @@ the model and the scripts.
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
 - The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. A scratch estimate before placement gave -9 ps on that path; it was not among the worst paths of runs 12 to 14.
 - With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
-- The rx test muxes take their scan input from the core branch (run 19, build e). In both rates OpenSTA still passes the core clock through that input, although `test_mode` is held low, so flat timing finds a core clock edge at 2,332 rx registers of the partitions besides their rx clock, and fails on it (run 20). No constraint yet stops that clock at the muxes' scan inputs.
-- The ECO stage of run 20 repaired hold with both corners loaded, while sign-off times one corner a session against a reference register that it picks for that corner, so the `tod` inputs were left 8 to 15 ps short of hold. Its BUFx12f leaf for the `tod` registers is over the clock slew limit at TT (61.5 ps), and the scan input buffers it left at BUFx2 are over the slew limit at SS. The fixes for the last two are committed (868be6f) and have not been run.
+- The ECO stage times the nets it makes on a placement estimate until they are routed. After the first pass of run 21 sign-off found 14 ps of setup and 10 ps of hold that the stage had counted as met, so `make` runs a second pass on the first pass's routed layout; a design change that needs more repair than run 21 may need a third.
 - The MAC clocks of `u_port1` and `u_port2` cross about 205 um from the west pins and reach their flops 396 and 442 ps after their ports, flat, against 350 ps.
+- Flat timing misses hold by up to 41.2 ps at partition boundaries (the receive reset of `u_port3` in shift, `rx_empty_2` at FF, and a partition output into a top register clocked 213 ps later), where the top's sign-off times the partitions by their Liberty views and meets hold. The difference lies in how each timer sees the partition's inner tree and its derating, and is not settled; the core skew across the hierarchy (175.8 ps) is one cause.
+- Flat timing times the port budgets against the reference registers that the top's sign-off chose, read from its effective constraints, so it needs a sign-off run of the same layout first.
 - Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
 - Eight mutants survive the mutant check, within its bar, and none of them changes an outcome that the interface fixes. At the partition, a lost abort term would let the errored word that closes a frame cut by a receive reset take a start marker from the FIFO entry under the reader. A MAC presents a frame's words in consecutive receive cycles, so that entry already holds the frame's next word when the reset stops the reader, about three core cycles after it falls.
 - Four of the top's survivors change nothing at the ports. The FDB clear visits its rows in another order, which the interface leaves free, and the merge clears one bit of its response vector in cycles without a response. The aging scanner makes one more probe as it stops, and its times are reloaded before a restart uses them. The FDB banks read an unused row when idle.
 - Three more of the top's survivors move work only within the windows that the interface allows. A stream-filter write may take the issue stage at once rather than in a free cycle or after 12, which delays one lookup by a cycle at most, and the FDB arbiter may start its rotation only at ports 0 and 1, which still serves four lookups on one bank in four cycles. The request-queue head mutant needs a request to wait the full 8 cycles in its queue, which only a forced stream-filter write in a round of four requests can cause, and a write from a configuration frame on port 0 always finds the free cycle that port 0's own 16-word frame leaves.
-- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree, 12 for the top's detailed routing and ECO of run 20, 7 for the detailed route of run 16, and 6 for the top's placement.
+- `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree, 12 for the top's detailed routing and ECO passes of runs 20 and 21, 7 for the detailed route of run 16, and 6 for the top's placement.
