@@ -669,6 +669,12 @@ times for a buffer, and on the ``tod`` inputs, whose budget leaves about 280 ps
 at SS for a path that needs about 95 ps at FF, delay cells could not meet both.
 The routed top then goes through an ECO stage with the same order and its
 extracted parasitics, and only the nets whose pins changed are routed again.
+The stage runs twice: the second pass starts from the first one's routed
+layout, because until they are routed the nets that a pass makes are timed on
+an estimate, which left 9 ps of setup and 5 ps of hold to the first pass
+(run 21). Hold at the ports is repaired against the reference register that
+sign-off picks one corner at a time, and a net that repair leaves over 300 ps
+of slew gets a second driver for its far loads.
 
 Test
 ====
