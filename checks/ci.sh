@@ -47,6 +47,10 @@ top_synthesis() {
 own_checks() {
   checks/mux_pulse.sh > "$out/mux_pulse.log" 2>&1
   echo $? > "$out/mux_pulse.status"
+  # the proof must hold on the RTL and fail on the swapped bypass
+  checks/reset_bypass.sh > "$out/reset_bypass.log" 2>&1 &&
+    ! checks/reset_bypass.sh tests/cases/checks/reset_bypass/reset_sync_swapped.sv >> "$out/reset_bypass.log" 2>&1
+  echo $? > "$out/reset_bypass.status"
 }
 
 signoff lock > "$out/lock.log" 2>&1
@@ -60,7 +64,7 @@ wait
 
 passed=0
 failed=0
-for step in lock function_oita_ifp function_ifp_port ci_flow early_ifp_port synth_oita_ifp early_oita_ifp mux_pulse; do
+for step in lock function_oita_ifp function_ifp_port ci_flow early_ifp_port synth_oita_ifp early_oita_ifp mux_pulse reset_bypass; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo missing)
   detail=""
   [ -f "$out/$step.verdict" ] && detail=$(cat "$out/$step.verdict")

@@ -38,6 +38,10 @@ rm -rf "$out"
 mkdir -p "$out"
 [[ -z $plant || -f $plant ]] || { echo "FLAT TIMING FAIL: no file $plant"; exit 1; }
 
+# the shift exception on the receive reset rests on this proof
+checks/reset_bypass.sh > "$out/reset_bypass.log" 2>&1 ||
+  { tail -3 "$out/reset_bypass.log"; echo "FLAT TIMING FAIL: reset bypass proof"; exit 1; }
+
 # libraries
 # Every clock gate is held open in shift, and OpenSTA then passes no rising edge through the
 # kit's gate, so the copies here drop the condition on its falling-only arc.

@@ -234,6 +234,14 @@ if {[catch {
       set_false_path -hold -from $core_clocks -to $receive_clock
     }
   }
+  # receive reset in shift
+  # The partition gives rx_rst_n no hold check. In shift test_mode passes it around both
+  # synchronizer stages (checks/reset_bypass.sh proves the output equal to the input whatever the
+  # flops hold), so their removal decides nothing there.
+  if {$mode eq "scan_shift"} {
+    set_false_path -hold -from [get_ports rx_rst_n_*] \
+      -to [get_pins {u_port*/u_rx_fifo.u_rx_reset*.u_first/SETN u_port*/u_rx_fifo.u_rx_reset*.u_second/RESETN}]
+  }
   if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
     puts "planted $::env(FLAT_EXTRA)"
     source $::env(FLAT_EXTRA)
