@@ -309,14 +309,17 @@ def top(design):
     band_high = north_y
     band_middle = (band_low + band_high) / 2
     vlan_width, vlan_height = design.size(roles["vlan"][0].getMaster())
-    vlan_y = snap(band_middle - vlan_height / 2, GRID_Y)
+    state_width, state_height = design.size(roles["meter_state"][0].getMaster())
+    # The east bank starts above the meter state pair, which it faced over a 0.24 um sliver
+    # that left a 33.5 um channel (run 21).
+    state_top = MARGIN_Y + 2 * state_height + GAP
+    vlan_y = max(snap(band_middle - vlan_height / 2, GRID_Y), math.ceil(state_top / GRID_Y - 1e-9) * GRID_Y)
     if vlan_y < band_low or vlan_y + vlan_height > band_high:
         sys.exit("floorplan: the band between the partitions is too short for the vlan pair")
     vlan_east = snap_down(width - STRIP - vlan_width, GRID_X)
     plan.add("vlan0", roles["vlan"][0], STRIP, vlan_y, "MY")
     plan.add("vlan1", roles["vlan"][1], vlan_east, vlan_y, "R0")
     bank_width, bank_height = design.size(roles["fdb"][0].getMaster())
-    state_width, state_height = design.size(roles["meter_state"][0].getMaster())
     gate_width, gate_height = design.size(roles["gate_list"][0].getMaster())
 
     # FDB banks 0 and 1 and the gate list between the north partitions, read ends toward the band
