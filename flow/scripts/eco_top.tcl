@@ -374,6 +374,7 @@ if {$::env(ECO_ACTION) eq "repair"} {
   } else {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   }
+  source $::env(FLOW_ROOT)/scripts/boundary_hold.tcl
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_dont_use $::env(DONT_USE_CELLS)
 

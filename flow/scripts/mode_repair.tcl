@@ -45,6 +45,7 @@ if {$::env(REPAIR_ACTION) eq "repair"} {
   if {$mode eq "scan_shift"} {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   }
+  source $::env(FLOW_ROOT)/scripts/boundary_hold.tcl
   repair_timing_helper -hold
   set_dont_use $::env(DONT_USE_CELLS)
   detailed_placement
