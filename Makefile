@@ -1,4 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export TMPDIR ?= /tmp
 
@@ -22,126 +22,122 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/base
 
 FLOORPLAN = openroad -python -exit $(CURDIR)/flow/floorplan.py
 CHECK_FLOORPLAN = openroad -python -exit $(CURDIR)/scripts/check_floorplan.py
-SETTINGS = flow/common.mk flow/ifp_port/config.mk flow/oita_ifp/config.mk
-FLOORPLAN_HOOKS = $(SETTINGS) $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl \
-  clock_cells.tcl pdn_port.tcl pdn_top.tcl)
-PLACE_HOOKS = $(addprefix flow/scripts/,pin_place.tcl global_connect.tcl)
 
-.PHONY: synth-ifp_port floorplan-ifp_port place-ifp_port abstract-ifp_port
-.PHONY: synth-oita_ifp floorplan-oita_ifp place-oita_ifp ci-flow FORCE
+RTL = $(sort $(wildcard rtl/*.sv))
+PORT_SETTINGS = flow/common.mk flow/ifp_port/config.mk
+TOP_SETTINGS = flow/common.mk flow/oita_ifp/config.mk
 
-FORCE:
+# stages
+# Every flow stage is a phony target that hands its command to flow/stage.py. The script runs it
+# unless its last finished run had the same command, upstream stages, tools and input contents.
+# Dates play no part, because every checkout gives the sources new ones.
+STAGE = python3 $(CURDIR)/flow/stage.py
+quote = '$(subst ','\'',$1)'
+
+# $(call stage,OUTPUTS,INPUTS,COMMAND) for the stage named by the target, whose prerequisites
+# are its upstream stages
+stage = $(STAGE) $@ $(if $^,--after $^) --output $1 --input $2 --overrides $(call quote,$(MAKEOVERRIDES)) \
+  -- $(call quote,$3)
 
 # partition
-# The flow decides whether synthesis is stale, and later stages follow the databases' dates.
-synth-ifp_port: $(PORT_RESULTS)/1_synth.odb
+.PHONY: ifp_port.synth ifp_port.floorplan ifp_port.global_place ifp_port.place ifp_port.abstract
+.PHONY: synth-ifp_port floorplan-ifp_port place-ifp_port abstract-ifp_port ci-flow
 
-$(PORT_RESULTS)/1_synth.odb: FORCE
-	mkdir -p $(PORT_WORK)
-	$(PORT) synth
+# The flow's synthesis target follows file dates, so its results are removed first.
+ifp_port.synth:
+	+@$(call stage,$(PORT_RESULTS)/1_synth.odb,$(RTL) $(PORT_SETTINGS) $(PORT_SDC), \
+	  mkdir -p $(PORT_WORK) && $(PORT) clean_synth && $(PORT) synth)
 
-$(PORT_WORK)/floorplan/floorplan.mk: $(PORT_RESULTS)/1_synth.odb flow/floorplan.py
-	$(FLOORPLAN) --level ifp_port --db $< --out $(dir $@)
+PORT_FLOORPLAN_HOOKS = $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl pdn_port.tcl)
 
-$(PORT_RESULTS)/2_floorplan.odb: $(PORT_WORK)/floorplan/floorplan.mk $(FLOORPLAN_HOOKS) $(PORT_SDC)
-	$(PORT) do-floorplan
+ifp_port.floorplan: ifp_port.synth
+	+@$(call stage,$(PORT_WORK)/floorplan/floorplan.mk $(PORT_RESULTS)/2_floorplan.odb, \
+	  flow/floorplan.py $(PORT_FLOORPLAN_HOOKS) $(PORT_SETTINGS) $(PORT_SDC), \
+	  $(FLOORPLAN) --level ifp_port --db $(PORT_RESULTS)/1_synth.odb --out $(PORT_WORK)/floorplan && \
+	  $(PORT) do-floorplan)
 
-floorplan-ifp_port: $(PORT_RESULTS)/2_floorplan.odb
+# Global placement is a stage of its own, where continuous integration stops.
+ifp_port.global_place: ifp_port.floorplan
+	+@$(call stage,$(PORT_RESULTS)/3_3_place_gp.odb, \
+	  $(addprefix flow/scripts/,pin_place.tcl port_global_place.tcl scan_stitch.tcl) $(PORT_SETTINGS), \
+	  $(PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	$(PORT) do-place
-
-place-ifp_port: $(PORT_RESULTS)/3_place.odb
-	$(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
-	  TIMING_DB=3_place.odb
-	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $<
+ifp_port.place: ifp_port.global_place
+	+@$(call stage,$(PORT_RESULTS)/3_place.odb,flow/scripts/global_connect.tcl $(PORT_SETTINGS), \
+	  $(PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # The timing views are written in one session a corner, because with both corners loaded the
 # fast view gets the slow clock-to-output.
 ABSTRACT = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place WRITE_VIEWS=1
 
-$(PORT_RESULTS)/ifp_port.lef: $(PORT_RESULTS)/3_place.odb flow/scripts/abstract.tcl $(PORT_SDC)
-	$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+ifp_port.abstract: ifp_port.place
+	+@$(call stage,$(addprefix $(PORT_RESULTS)/ifp_port,.lef _slow.lib _fast.lib), \
+	  flow/scripts/abstract.tcl $(PORT_SETTINGS) $(PORT_SDC), \
+	  $(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
 
-abstract-ifp_port: $(PORT_RESULTS)/ifp_port.lef
+synth-ifp_port: ifp_port.synth
 
-# top, with ifp_port as a black box in synthesis and its abstract from floorplan on
-synth-oita_ifp:
-	mkdir -p $(TOP_WORK)
-	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+floorplan-ifp_port: ifp_port.floorplan
 
-$(TOP_RESULTS)/1_synth.odb: $(PORT_RESULTS)/ifp_port.lef FORCE
-	mkdir -p $(TOP_WORK)
-	$(TOP) synth
-
-$(TOP_WORK)/floorplan/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
-	$(FLOORPLAN) --level oita_ifp --db $< --out $(dir $@)
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan/floorplan.mk $(FLOORPLAN_HOOKS) $(TOP_SDC)
-	$(TOP) do-floorplan
-
-floorplan-oita_ifp: $(TOP_RESULTS)/2_floorplan.odb
-
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	$(TOP) do-place
-
-place-oita_ifp: $(TOP_RESULTS)/3_place.odb
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+place-ifp_port: ifp_port.place
+	$(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_DB=3_place.odb
-	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $<
+	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $(PORT_RESULTS)/3_place.odb
+
+abstract-ifp_port: ifp_port.abstract
 
 # continuous integration: the partition through global placement
-ci-flow: $(PORT_RESULTS)/2_floorplan.odb
-	$(PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+ci-flow: ifp_port.global_place
 	$(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_DB=3_3_place_gp.odb
 	$(CHECK_FLOORPLAN) --level ifp_port --work $(PORT_WORK) --db $(PORT_RESULTS)/3_3_place_gp.odb
 
 # partition clock tree, routing and hand-off views
+.PHONY: ifp_port.cts ifp_port.route ifp_port.final ifp_port.eco ifp_port.views
 .PHONY: cts-ifp_port route-ifp_port final-ifp_port eco-ifp_port views-ifp_port
 
 PORT_CTS_HOOKS = $(addprefix flow/scripts/,cts_port_setup.tcl cts_port_repair.tcl)
 
-$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_CTS_HOOKS)
-	$(PORT) do-cts
+ifp_port.cts: ifp_port.place
+	+@$(call stage,$(PORT_RESULTS)/4_cts.odb,$(PORT_CTS_HOOKS) $(PORT_SETTINGS) $(PORT_SDC),$(PORT) do-cts)
 
-cts-ifp_port: $(PORT_RESULTS)/4_cts.odb
+ifp_port.route: ifp_port.cts
+	+@$(call stage,$(PORT_RESULTS)/5_route.odb,$(PORT_SETTINGS),$(PORT) do-route)
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/4_cts.odb
-	$(PORT) do-route
-
-route-ifp_port: $(PORT_RESULTS)/5_route.odb
-
-$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
-	$(PORT) do-finish
-	$(PORT) do-gds
-
-final-ifp_port: $(PORT_RESULTS)/6_final.gds
+ifp_port.final: ifp_port.route
+	+@$(call stage,$(PORT_RESULTS)/6_final.gds,$(PORT_SETTINGS),$(PORT) do-finish && $(PORT) do-gds)
 
 # scan_shift hold round on the routed partition, kept as the flow variant eco
 PORT_ECO = $(PORT) FLOW_VARIANT=eco
 PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ifp_port/eco
 
-$(PORT_ECO_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.gds flow/scripts/eco_port_hold.tcl $(PORT_SDC)
-	$(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(PORT_RESULTS)/6_final.odb
-	$(PORT_ECO) do-6_report do-gds
-
-eco-ifp_port: $(PORT_ECO_RESULTS)/6_final.gds
+ifp_port.eco: ifp_port.final
+	+@$(call stage,$(PORT_ECO_RESULTS)/6_final.gds,flow/scripts/eco_port_hold.tcl $(PORT_SETTINGS) $(PORT_SDC), \
+	  $(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SOURCE=$(PORT_RESULTS)/6_final.odb && \
+	  $(PORT_ECO) do-6_report do-gds)
 
 # The routed views replace those of the placed abstract, one session a corner, and are copied to
-# where the top looks for them.
+# where the top looks for them. They come after the abstract, which would otherwise overwrite them.
 VIEWS = $(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=6_final WRITE_VIEWS=1
 
-$(PORT_RESULTS)/ifp_port_typ.lib: $(PORT_ECO_RESULTS)/6_final.gds flow/scripts/abstract.tcl $(PORT_SDC)
-	$(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
-	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	cp $(addprefix $(PORT_ECO_RESULTS)/ifp_port,.lef _slow.lib _fast.lib) $(PORT_RESULTS)/
-	cp $(PORT_ECO_RESULTS)/ifp_port_typ.lib $@
+ifp_port.views: ifp_port.eco ifp_port.abstract
+	+@$(call stage,$(PORT_RESULTS)/ifp_port_typ.lib,flow/scripts/abstract.tcl $(PORT_SETTINGS) $(PORT_SDC), \
+	  $(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
+	  $(VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
+	  $(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast && \
+	  cp $(addprefix $(PORT_ECO_RESULTS)/ifp_port,.lef _slow.lib _fast.lib _typ.lib) $(PORT_RESULTS)/)
 
-views-ifp_port: $(PORT_RESULTS)/ifp_port_typ.lib
+cts-ifp_port: ifp_port.cts
+
+route-ifp_port: ifp_port.route
+
+final-ifp_port: ifp_port.final
+
+eco-ifp_port: ifp_port.eco
+
+views-ifp_port: ifp_port.views
 
 # model, bench and the project's own checks
 .PHONY: cases bench mux-pulse four-state ci
@@ -161,10 +157,42 @@ four-state:
 ci:
 	checks/ci.sh
 
-# top clock tree, routing and layout
-.PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
+# top, with ifp_port as a black box in synthesis and its abstract from floorplan on
+.PHONY: oita_ifp.synth oita_ifp.floorplan oita_ifp.place synth-oita_ifp floorplan-oita_ifp place-oita_ifp
 
-$(TOP_RESULTS)/3_place.odb: $(addprefix flow/scripts/,top_constraints.tcl top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
+oita_ifp.synth:
+	+@$(call stage,$(TOP_RESULTS)/1_2_yosys.v, \
+	  $(RTL) flow/scripts/synth_blackboxes.tcl $(TOP_SETTINGS) $(TOP_SDC), \
+	  mkdir -p $(TOP_WORK) && $(TOP) clean_synth && $(TOP) $(TOP_RESULTS)/1_2_yosys.v)
+
+# The netlist's database is written here, since it is the first to read the partition's LEF.
+TOP_FLOORPLAN_HOOKS = $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl clock_cells.tcl pdn_top.tcl)
+
+oita_ifp.floorplan: oita_ifp.synth ifp_port.abstract
+	+@$(call stage,$(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/floorplan/floorplan.mk $(TOP_RESULTS)/2_floorplan.odb, \
+	  flow/floorplan.py $(TOP_FLOORPLAN_HOOKS) $(TOP_SETTINGS) $(TOP_SDC), \
+	  $(TOP) do-1_synth && \
+	  $(FLOORPLAN) --level oita_ifp --db $(TOP_RESULTS)/1_synth.odb --out $(TOP_WORK)/floorplan && \
+	  $(TOP) do-floorplan)
+
+TOP_PLACE_HOOKS = $(addprefix flow/scripts/,pin_place.tcl global_connect.tcl top_constraints.tcl \
+  top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
+
+oita_ifp.place: oita_ifp.floorplan
+	+@$(call stage,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(TOP) do-place)
+
+synth-oita_ifp: oita_ifp.synth
+
+floorplan-oita_ifp: oita_ifp.floorplan
+
+place-oita_ifp: oita_ifp.place
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_DB=3_place.odb
+	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $(TOP_RESULTS)/3_place.odb
+
+# top clock tree, routing and layout, on the partition's routed views
+.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2
+.PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
 
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl clock_branch.tcl)
 
@@ -173,38 +201,32 @@ TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl 
 # has room, cost 25G 138 ps of setup on the tod inputs when it came first (run 19).
 MODE_REPAIR = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_repair.tcl
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) flow/scripts/mode_repair.tcl $(TOP_SDC)
-	$(TOP) do-cts
-	for mode in func_10g scan_shift func_25g; do \
-	  $(MODE_REPAIR) MODE_DB=4_cts.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=4_repair_$$mode || exit 1; \
-	done
-	for mode in func_25g func_10g scan_shift; do \
-	  $(MODE_REPAIR) MODE_DB=4_cts.odb REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=4_check_$$mode || exit 1; \
-	done
+# $(call mode_repair,DATABASE,LOG PREFIX)
+mode_repair = for mode in func_10g scan_shift func_25g; do \
+    $(MODE_REPAIR) MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=$2_repair_$$mode || exit 1; \
+  done && \
+  for mode in func_25g func_10g scan_shift; do \
+    $(MODE_REPAIR) MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=$2_check_$$mode || exit 1; \
+  done
 
-cts-oita_ifp: $(TOP_RESULTS)/4_cts.odb
+oita_ifp.cts: oita_ifp.place ifp_port.views
+	+@$(call stage,$(TOP_RESULTS)/4_cts.odb, \
+	  $(TOP_CTS_HOOKS) flow/scripts/mode_repair.tcl flow/scripts/boundary_hold.tcl $(TOP_SETTINGS) $(TOP_SDC), \
+	  $(TOP) do-cts && $(call mode_repair,4_cts.odb,4))
 
 # Global routing repairs in the flow's mode, then each mode is repaired and checked again as
 # after the tree, before detailed routing starts.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP) do-grt
-	for mode in func_10g scan_shift func_25g; do \
-	  $(MODE_REPAIR) MODE_DB=5_1_grt.odb REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=5_repair_$$mode || exit 1; \
-	done
-	for mode in func_25g func_10g scan_shift; do \
-	  $(MODE_REPAIR) MODE_DB=5_1_grt.odb REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=5_check_$$mode || exit 1; \
-	done
+oita_ifp.grt: oita_ifp.cts
+	+@$(call stage,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/mode_repair.tcl flow/scripts/boundary_hold.tcl \
+	  $(TOP_SETTINGS) $(TOP_SDC), \
+	  $(TOP) do-grt && $(call mode_repair,5_1_grt.odb,5))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+oita_ifp.route: oita_ifp.grt
+	+@$(call stage,$(TOP_RESULTS)/5_route.odb,$(TOP_SETTINGS), \
+	  $(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-route-oita_ifp: $(TOP_RESULTS)/5_route.odb
-
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PORT_ECO_RESULTS)/6_final.gds
-	$(TOP) do-finish
-	$(TOP) do-gds
-
-final-oita_ifp: $(TOP_RESULTS)/6_final.gds
+oita_ifp.final: oita_ifp.route ifp_port.eco
+	+@$(call stage,$(TOP_RESULTS)/6_final.gds,$(TOP_SETTINGS),$(TOP) do-finish && $(TOP) do-gds)
 
 # ECO rounds on the routed top, one session a mode with the others' edits kept, then one
 # session that routes the touched nets, kept as the flow variant eco. A second pass starts from
@@ -214,34 +236,40 @@ final-oita_ifp: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
 TOP_ECO_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
+TOP_ECO_INPUTS = $(addprefix flow/scripts/,eco_top.tcl clock_branch.tcl boundary_hold.tcl) $(TOP_SETTINGS) $(TOP_SDC)
 
 # $(call top_eco,VARIANT,SOURCE DATABASE)
-define top_eco
-	mkdir -p $(@D)
-	rm -f $(@D)/6_eco_work.odb
-	for mode in func_10g scan_shift func_25g; do \
-	  $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
-	done
-	$(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route
-	$(TOP) FLOW_VARIANT=$1 do-6_report do-gds
-endef
+top_eco = mkdir -p $(TOP_WORK)/results/asap7/oita_ifp/$1 && \
+  rm -f $(TOP_WORK)/results/asap7/oita_ifp/$1/6_eco_work.odb && \
+  for mode in func_10g scan_shift func_25g; do \
+    $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
+      RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
+  done && \
+  $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route && \
+  $(TOP) FLOW_VARIANT=$1 do-6_report do-gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
-	$(call top_eco,eco,$(TOP_RESULTS)/6_final.odb)
+oita_ifp.eco: oita_ifp.final
+	+@$(call stage,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(call top_eco,eco,$(TOP_RESULTS)/6_final.odb))
 
-$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/eco_top.tcl $(TOP_SDC)
-	$(call top_eco,eco2,$(TOP_ECO_RESULTS)/6_final.odb)
+oita_ifp.eco2: oita_ifp.eco
+	+@$(call stage,$(TOP_ECO2_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(call top_eco,eco2,$(TOP_ECO_RESULTS)/6_final.odb))
 
-eco-oita_ifp: $(TOP_ECO2_RESULTS)/6_final.gds
+cts-oita_ifp: oita_ifp.cts
+
+route-oita_ifp: oita_ifp.route
+
+final-oita_ifp: oita_ifp.final
+
+eco-oita_ifp: oita_ifp.eco2
 
 # every level to GDS, then sign-off and the project's own checks
+# Under make -n the sign-off script only says which of its steps would run.
 .PHONY: layout signoff handoff
 
-layout: views-ifp_port eco-oita_ifp
+layout: ifp_port.views oita_ifp.eco2
 
 signoff: layout
-	checks/signoff_all.sh
+	+checks/signoff_all.sh
 
 # hand-off views of both levels
 # PORT_FINAL and TOP_FINAL can point at a copy of the final results, to build the views apart
@@ -262,9 +290,21 @@ corner_of = $(lastword $(subst _, ,$1))
 mode_of = $(patsubst %_$(call corner_of,$1),%,$1)
 
 # The views are built in a second make, once the layout is complete, so that the final results
-# exist when their rules are read.
-handoff: layout
-	$(MAKE) --no-print-directory handoff-views
+# exist when their rules are read. Its rules follow file dates, so the folder is emptied first.
+.PHONY: handoff.views
+
+# Final results from outside the flow count by their content.
+HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO2_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
+  $(addprefix $(final)/6_final,.odb .gds .v .spef))
+HANDOFF_INPUTS = $(addprefix flow/scripts/handoff_,lef.tcl liberty.tcl constraints.tcl) checks/handoff_files.sh \
+  $(PORT_SETTINGS) $(TOP_SETTINGS) $(PORT_SDC) $(TOP_SDC) $(HANDOFF_COPIES)
+
+handoff.views: ifp_port.views oita_ifp.eco2
+	+@$(call stage,$(HANDOFF),$(HANDOFF_INPUTS), \
+	  rm -rf $(HANDOFF) && \
+	  $(MAKE) --no-print-directory handoff-views PORT_FINAL=$(PORT_FINAL) TOP_FINAL=$(TOP_FINAL))
+
+handoff: handoff.views
 
 handoff-views: $(call handoff_files,ifp_port) $(call handoff_files,oita_ifp)
 	checks/handoff_files.sh $(HANDOFF)

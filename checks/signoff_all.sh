@@ -7,23 +7,47 @@ out=build/signoff_all
 mkdir -p "$out"
 cores=${SIGNOFF_CORES:-8}
 
+# Under make -n, whose flags lead MAKEFLAGS, each step only says whether it would run.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+dry=0
+[[ $flags != -* && $flags == *n* ]] && dry=1
+
+# A step is kept while its inputs, its command and the stages that it reads are those of its
+# last run that ended with status 0.
+# step NAME [--input FILE...] [--after STAGE...] [--output FILE...] -- COMMAND
 step() {
   local name=$1
   shift
-  "$@" > "$out/$name.log" 2>&1
-  echo $? > "$out/$name.status"
+  python3 flow/stage.py "$name" --tool signoff iverilog verilator --log "$out/$name.log" "$@"
+  local status=$?
+  ((dry)) || echo $status > "$out/$name.status"
 }
 
-# the partition first: the top's levels check reads its report
-step signoff_ifp_port signoff run signoff/ifp_port.toml -j "$cores" --out build/signoff/ifp_port
-step signoff_oita_ifp signoff run signoff/oita_ifp.toml -j "$cores" --out build/signoff/oita_ifp
+# what sign-off judges besides the layouts
+judged=(design.json designs rtl constraints tb tests/cases signoff/pending runs/signoff.csv)
 
-step four_state checks/four_state.sh
-step mux_pulse checks/mux_pulse.sh
-step scan_shift_ifp_port checks/scan_shift.sh ifp_port
-step scan_shift_oita_ifp checks/scan_shift.sh oita_ifp
-step flat_timing checks/flat_timing.sh
-step targets openroad -python -exit checks/targets.py
+# the partition first: the top's levels check reads its report
+step signoff_ifp_port --after ifp_port.eco --input "${judged[@]}" signoff/ifp_port{,.limits}.toml \
+  --output build/signoff/ifp_port/report.json \
+  -- signoff run signoff/ifp_port.toml -j "$cores" --out build/signoff/ifp_port
+step signoff_oita_ifp --after oita_ifp.eco2 ifp_port.views signoff_ifp_port \
+  --input "${judged[@]}" signoff/oita_ifp{,.limits}.toml --output build/signoff/oita_ifp/report.json \
+  -- signoff run signoff/oita_ifp.toml -j "$cores" --out build/signoff/oita_ifp
+
+step four_state --input rtl tb/models checks/four_state.sh checks/four_state_tb.sv -- checks/four_state.sh
+step mux_pulse --input rtl/core_clock_mux.sv tb/models checks/mux_pulse.sh checks/clock_mux_pulse_tb.sv \
+  -- checks/mux_pulse.sh
+step scan_shift_ifp_port --after ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv \
+  -- checks/scan_shift.sh ifp_port
+step scan_shift_oita_ifp --after oita_ifp.eco2 ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv tb/models \
+  -- checks/scan_shift.sh oita_ifp
+step flat_timing --after signoff_ifp_port signoff_oita_ifp --input checks/flat_timing.sh checks/flat_timing.tcl checks/reset_bypass.sh rtl/reset_sync.sv constraints \
+  --output build/checks/flat_timing/flat_timing.txt -- checks/flat_timing.sh
+step targets --after signoff_ifp_port signoff_oita_ifp flat_timing --input checks/targets.py signoff \
+  -- openroad -python -exit checks/targets.py
+
+((dry)) && exit 0
 
 passed=0
 failed=0

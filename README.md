@@ -105,6 +105,17 @@ the model and the scripts.
 
 `build/` holds every result and may be a link to a larger disk.
 
+Each flow stage, and each step of `make signoff`, runs through `flow/stage.py`.
+A stage is kept when its command, the contents of its input files, the keys of
+the stages before it and the tool versions all equal those of its last finished
+run, and it runs again otherwise. File dates play no part, so a new checkout
+with the same `build/` resumes an interrupted `make signoff` at the first stage
+that did not finish or whose inputs changed. A variable given on make's command
+line counts as part of every command that does not already carry it. A stage
+that failed or was stopped leaves no record and runs again. `make -n signoff`
+lists the stages that would run, with the reason, and runs none of them. The
+records are in `build/stamps/`, and removing one makes its stage run again.
+
 ## Known weaknesses
 
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
