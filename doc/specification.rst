@@ -528,7 +528,9 @@ within about 70 um of the die centre. The VLAN, gate and meter tables are read
 once a frame and sit beside the units that read them: the gate engines below
 the gate list next to the ``tod`` pins, and the meter unit in the 13 um column
 between the meter parameter bank and the two state banks, which are stacked
-(67.2 um). The core clock mux stands at the die centre,
+(67.2 um). The VLAN pair is centred in the band, but starts no lower than the
+top of that stack, which the east bank would otherwise face across the die over
+a 0.24 um sliver (run 21). The core clock mux stands at the die centre,
 about 170 um from each partition's ``core_clk`` pin, because a branch from the
 south edge to the north partitions took about 380 ps before their own 259 ps
 (run 19). No macro is
@@ -594,42 +596,52 @@ Clock trees
 
 Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
 chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate
-and its enable flops, so that both PLL inputs see the same cells. The mux output drives two things. Its own net is the root of
-the register tree, which the tree builder builds for the top's flops with a
+and its enable flops, so that both PLL inputs see the same cells. The mux
+output's net is the root of the register tree, which the tree builder builds
+for the top's flops with a
 BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
 the top flops at a mean of 548 ps with BUFx12f below the root, against 588 ps
 with BUFx24 at every level. The legalizer can push a tree buffer across a bank
 from a full channel, so every tree buffer that ends over 10 um from the centre
 of its loads is put back on the nearest free site to it before the tree is
-timed. Once that tree is built, a branch root (BUFx24)
-beside the mux feeds four chains of BUFx24, one to each partition's ``core_clk``
-pin, placed by script every 80 um along a path that turns 26 um inside the band,
-clear of the banks that reach into it.
+timed. Once that tree is built, the mux output also drives a root BUFx24 for
+each partition, and each of those a chain of BUFx24 to its partition's
+``core_clk`` pin, placed by script evenly and at most 100 um apart along a path
+that turns 26 um inside the band, clear of the banks that reach into it.
 
 A partition's flops sit 259 ps (its slow view's clock latency) behind its
-``core_clk`` pin. The later of the mean top flop and the latest partition's
-flops sets the balance point, and either the register tree's root or each
-partition's pin is padded with BUFx2 until it is within 15 ps of that point.
-The SRAM clock pins are kept off the tree builder's macro tree and are hung on
-the register tree afterwards, on the buffer within 80 um whose arrival is
-nearest 60 ps ahead of the mean top flop, which relieves the hold of their
-inputs.
+``core_clk`` pin, and their own spread is about 33 ps. The tree step's estimate
+takes every clock wire at M5, while the router runs the leaves on M2 and M3 and
+the chains on M4 to M7. On the routed top of run 21 the latest top flop came
+25 ps after its estimate and the partitions' latest flops from 20 ps before to
+12 ps after theirs, so the balance counts with offsets of 26 ps and -6 ps. The
+register tree's root is padded with BUFx2 until the latest top flop is 15 ps
+after the latest partition's flops, and each partition's root is then padded
+until its latest flops are 15 ps ahead of the latest top flop. This puts the
+partitions' flops inside the top's own spread.
+
+Each SRAM clock pin has a BUFx12f of its own beside it, fed from the register
+tree's net, within 80 um of it, whose arrival is nearest 90 ps ahead of the
+mean top flop, so that the SRAM's clock comes about 60 ps ahead of the top
+flops. This relieves the hold of its inputs. An SRAM clock pin is 25 fF, and
+hung on the tree directly, two of them slowed one branch so much that its
+flops came up to 100 ps after the rest (run 21).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
-   * - Sinks, from the core mux output at SS
+   * - Sinks, from the core mux output at SS (tree step, run 22)
      - Insertion delay
      - Skew
    * - top flops
-     - about 550 ps
+     - about 480 to 550 ps
      -
    * - partition ``core_clk`` pins (259 ps inside)
-     - about 290 ps
+     - about 285 ps
      -
    * - partition flops
-     - about 550 ps
+     - about 510 to 545 ps
      -
    * - SRAM clock pins
      - about 60 ps ahead of the top flops
@@ -642,19 +654,21 @@ inputs.
      - 80 ps
 
 Each ``rx_clk_P`` runs from its port to its rx test mux, beside the partition's
-``rx_clk`` pin, through a chain of BUFx24 placed every 80 um, west to east
-first. The clocks of ``u_port1`` and ``u_port2`` cross the die, about 205 um,
-and must reach the partition's pin within 176 ps, the 350 ps budget less the
-partition's own 174 ps.
+``rx_clk`` pin, west to east first. The clocks of ``u_port1`` and ``u_port2``
+cross the die, about 205 um, and must reach the partition's pin within 176 ps,
+the 350 ps budget less the partition's own 174 ps. Each of them starts with a
+BUFx24 at its port and one more halfway. Left to the MAC's
+driver, the first 166 um reached the first buffer with 112 to 185 ps of slew
+(run 21).
 
 In ``scan_shift`` the core mux passes ``scan_clk`` into the same tree and
-branches. Each rx test mux takes its scan input from the net that drives its
-partition's ``core_clk`` pin, so that the two pins share the path up to the last
-buffer of the partition's chain and on-chip variation acts only on the 80 ps or
-so after it. The rx side has the test mux and a longer wire that the core side
-lacks, so the ``core_clk`` pin is padded with BUFx2 until it is no earlier than
-the ``rx_clk`` pin in shift, before the rates are balanced, and BUFx2 cells at
-the mux's scan input then bring the ``rx_clk`` pin within 15 ps of it. Each
+branches. Each rx test mux takes its scan input from the input net of the last
+buffer of its partition's chain, so that the test mux stands in for that buffer
+on the rx side and both pins have one stage after the shared path. Where the
+``rx_clk`` pin still comes over 25 ps after the ``core_clk`` pin in shift (the
+west partitions, whose test muxes are about 130 um from the tap), the
+``core_clk`` pin is padded with a BUFx12f, and BUFx2 cells at the mux's scan
+input bring an early ``rx_clk`` pin within 15 ps of it. Each
 partition closes ``scan_shift`` hold with ``rx_clk`` anywhere from 40 ps before
 to 40 ps after ``core_clk``: 40 ps more hold and setup uncertainty on the paths
 between the two clocks, and none on the paths inside either domain, whose flops
@@ -675,6 +689,15 @@ an estimate, which left 9 ps of setup and 5 ps of hold to the first pass
 (run 21). Hold at the ports is repaired against the reference register that
 sign-off picks one corner at a time, and a net that repair leaves over 300 ps
 of slew gets a second driver for its far loads.
+
+Every hold repair also takes a margin on the paths across the partition
+boundaries. A partition's Liberty view has one clock-to-output arc, its late
+arrival, which the top also uses as the early launch, and its input checks
+carry neither the partition's own OCV nor the slew of the clock at its pins.
+Flat timing of run 21 found hold on these paths 14 to 18 ps worse than the
+views at SS and 10 to 13 ps worse at FF. Hold is therefore repaired with an
+early derate of 0.90 on the partitions' arcs, which follows the error with the
+length of the arc, and 15 ps more hold uncertainty at their clock pins.
 
 Test
 ====

@@ -1,6 +1,7 @@
-# Chains of BUFx24 placed by script every 80 um along a path of straight legs, each point moved
-# off the hard objects, for the clock nets that the tree builder does not build. At SS a BUFx12f
-# every 50 um took about 55 ps a stage and a BUFx24 every 80 um about 70 ps (run 19).
+# Chains of BUFx24 placed by script, evenly and at most a step apart, along a path of straight
+# legs, each point moved off the hard objects, for the clock nets that the tree builder does not
+# build. At SS a BUFx12f every 50 um took about 55 ps a stage and a BUFx24 every 80 um about 70 ps
+# (run 19).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::branch_cell BUFx24_ASAP7_75t_R
@@ -99,10 +100,11 @@ proc branch {loads path prefix {step ""}} {
     lappend legs [list $x0 $y0 $x1 $y1 $leg]
     set length [expr {$length + $leg}]
   }
+  # the fewest buffers that keep every stage within the step, spaced evenly
   set count [expr {max(0, int(ceil($length / $step)) - 1)}]
   set places {}
   for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$index * $step}]
+    set distance [expr {$index * $length / ($count + 1)}]
     foreach leg $legs {
       lassign $leg x0 y0 x1 y1 size
       if {$distance <= $size || $leg eq [lindex $legs end]} {

@@ -15,22 +15,28 @@ relocate_clock_cells clkbuf_* 10.0
 estimate_parasitics -placement
 
 # partition branch
-# A BUFx24 beside the mux output drives one chain to each partition's core_clk pin, a BUFx24
-# every 100 um, about 170 um in all from the die centre. Each chain turns 26 um inside the
-# band, clear of the banks that reach into it from the north and south.
+# The mux output drives a root BUFx24 for each partition beside it, and each of those a chain to
+# its partition's core_clk pin, a BUFx24 every 100 um, about 170 um in all from the die centre.
+# Each chain turns 26 um inside the band, clear of the banks that reach into it from the north
+# and south. A root of its own keeps each partition's scan tap, and any padding, off the other
+# partitions' nets.
 set ::core_net [[$block findITerm u_core_clock_mux.u_test_mux/Y] getNet]
-set branch_net [odb::dbNet_create $block core_branch]
-set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] core_branch_root]
-[$branch_root findITerm A] connect $::core_net
-[$branch_root findITerm Y] connect $branch_net
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 foreach iterm [$::core_net getITerms] {
   if {[$iterm isOutputSignal]} {
-    $branch_root setLocation {*}[[$iterm getInst] getLocation]
-    $branch_root setPlacementStatus PLACED
+    set root_location [[$iterm getInst] getLocation]
   }
 }
+set ::partition_roots {}
 foreach partition $::partitions {
-  [[$block findInst $partition] findITerm core_clk] connect $branch_net
+  set root [odb::dbInst_create $block $master ${partition}_branch_root]
+  set net [odb::dbNet_create $block ${partition}_branch]
+  [$root findITerm A] connect $::core_net
+  [$root findITerm Y] connect $net
+  $root setLocation {*}$root_location
+  $root setPlacementStatus PLACED
+  [[$block findInst $partition] findITerm core_clk] connect $net
+  dict set ::partition_roots $partition ${partition}_branch_root
 }
 # The netlist was edited in the database, so the parasitics are estimated again before the
 # resizer inserts buffers.
@@ -43,20 +49,19 @@ foreach partition $::partitions {
 }
 
 # scan clock taps
-# In shift each rx test mux takes scan_clk from the net that drives its partition's core_clk
-# pin, so that the two pins share the path up to the last buffer of the partition's chain and
-# on-chip variation acts only on the 80 ps or so after it. The rx side then has the test mux
-# and a longer wire that the core side lacks, so the core_clk pin is padded until it is no
-# earlier than the rx_clk pin in shift, before the rates are balanced.
+# In shift each rx test mux takes scan_clk straight from the input net of the last buffer of its
+# partition's chain. The test mux then stands in for that buffer on the rx side, so both pins
+# have one stage after the shared path. Taken after the last buffer, the rx side had the test
+# mux as a stage more, and the BUFx2 that then padded every core_clk pin cost the core tree
+# 75 ps in both rates (run 21).
 foreach partition $::partitions {
-  set tap [[[$block findInst $partition] findITerm core_clk] getNet]
+  set tap [[[$block findITerm [driver_input $partition/core_clk]] getNet] getName]
   foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set scan_input [[$iterm getInst] findITerm A1]
+      set mux [[$iterm getInst] getName]
+      set scan_input [$block findITerm $mux/A1]
       $scan_input disconnect
-      $scan_input connect $tap
-      estimate_parasitics -placement
-      branch [list [[$iterm getInst] getName]/A1] [list horizontal] ${partition}_scan_branch 150.0
+      $scan_input connect [$block findNet $tap]
     }
   }
 }
@@ -107,10 +112,6 @@ proc tree_drivers {net} {
   return [lsort -unique $drivers]
 }
 
-proc core_shortfall {partition target} {
-  return [expr {$target - [clock_arrival_at $partition/core_clk core_hi_clk]}]
-}
-
 proc scan_shortfall {partition} {
   return [expr {[clock_arrival_at $partition/core_clk scan_clk] - [clock_arrival_at $partition/rx_clk scan_clk]}]
 }
@@ -118,22 +119,21 @@ proc scan_shortfall {partition} {
 # Buffers go in ahead of a load pin until the shortfall is under 15 ps. The delay of one
 # buffer is measured once, and later rounds insert as many as the shortfall takes. Plain
 # buffers are used, not delay cells, so that the padding scales from SS to FF like the tree.
-proc pad_clock {load prefix shortfall} {
+proc pad_clock {loads prefix shortfall {limit 15.0} {cell BUFx2_ASAP7_75t_R}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [pin_location [$block findITerm $load]] x y
+  lassign [pin_location [$block findITerm [lindex $loads 0]]] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set steps {}
   set count 0
   set short [{*}$shortfall]
-  while {$short >= 15.0 && $count < 60} {
-    set cell BUFx2_ASAP7_75t_R
+  while {$short >= $limit && $count < 60} {
     set cells 1
     if {[dict exists $steps $cell]} {
       set cells [expr {max(1, int(($short - 5.0) / [dict get $steps $cell]))}]
     }
     for {set index 0} {$index < $cells} {incr index} {
-      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
         -buffer_name ${prefix}_$count -net_name ${prefix}_$count
       incr count
     }
@@ -149,8 +149,7 @@ proc pad_clock {load prefix shortfall} {
 
 # balance of the register tree and the partition branches
 # Partition flops sit their inner latency, from the partition's slow view, behind the core_clk
-# pin. The later of the mean top flop and the latest partition's flops sets the target, and the
-# register tree's root or each partition's pin is padded with buffers to within 15 ps of it.
+# pin. Their own flops span about 33 ps.
 proc partition_latency {{pin core_clk}} {
   set stream [open [lindex $::env(PARTITION_SLOW_LIBS) 0]]
   set text [read $stream]
@@ -163,10 +162,6 @@ proc partition_latency {{pin core_clk}} {
   return $value
 }
 
-proc register_shortfall {target} {
-  return [expr {$target - [mean_clock_arrival core_hi_clk slow]}]
-}
-
 proc shift_lead {partition} {
   set_case_analysis 1 [get_ports test_mode]
   estimate_parasitics -placement
@@ -176,40 +171,89 @@ proc shift_lead {partition} {
   return $lead
 }
 
+# A core_clk pin is padded in shift only where its rx_clk pin still comes over 25 ps later, and
+# with a BUFx12f, since any buffer there delays the whole core tree. A BUFx2 driving the pin took
+# 75 ps (run 21).
 foreach partition $::partitions {
-  lassign [pad_clock $partition/core_clk ${partition}_shift_delay [list shift_lead $partition]] count short
+  lassign [pad_clock $partition/core_clk ${partition}_shift_delay [list shift_lead $partition] 25.0 \
+    BUFx12f_ASAP7_75t_R] count short
   utl::report [format "%s rx_clk %.1f ps after core_clk in shift, %d delay cells" $partition $short $count]
 }
 
-set inner [partition_latency]
-set partitions $::partitions
-set flop_mean [mean_clock_arrival core_hi_clk slow]
-set balance $flop_mean
-foreach partition $partitions {
-  set balance [expr {max($balance, [clock_arrival_at $partition/core_clk core_hi_clk] + $inner)}]
+# top flop arrivals at the slow corner, in ps, by register clock pin
+proc top_flop_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_hi_clk] {
+    dict set arrivals [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
 }
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+set arrivals [dict values [top_flop_arrivals]]
+utl::report [format "Top flops: 1st percentile %.1f, 99th %.1f, latest %.1f ps" \
+  [percentile $arrivals 0.01] [percentile $arrivals 0.99] [lindex [lsort -real $arrivals] end]]
+
+# The estimate takes every clock wire at M5, while the router runs the tree's leaves on M2 and
+# M3 and the partition chains on M4 to M7. On the routed top of run 21 (flat timing, SS) the
+# latest top flop came 25 ps after the tree step's estimate, and each partition's latest flop
+# from 20 ps before to 12 ps after it, so the balance counts with offsets of 26 and -6 ps. The
+# partitions' latest flops are then brought to 15 ps ahead of the latest top flop, so that
+# their own 33 ps lie inside the top's spread. A partition is padded ahead of its root, which
+# feeds its chain and its scan tap alike, so that the shift match holds.
+set ::top_offset 26.0
+set ::partition_offset -6.0
+set ::inner [partition_latency]
+
+proc top_latest {} {
+  return [expr {[lindex [lsort -real [dict values [top_flop_arrivals]]] end] + $::top_offset}]
+}
+
+proc partition_latest {partition} {
+  return [expr {[clock_arrival_at $partition/core_clk core_hi_clk] + $::inner + $::partition_offset}]
+}
+
+proc register_shortfall {partitions} {
+  set latest 0.0
+  foreach partition $partitions {
+    set latest [expr {max($latest, [partition_latest $partition])}]
+  }
+  return [expr {$latest + 15.0 - [top_latest]}]
+}
+
+proc partition_shortfall {partition target} {
+  return [expr {$target - [partition_latest $partition]}]
+}
+
 set register_root ""
 foreach iterm [$::core_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] != $branch_root} {
+  if {[$iterm isInputSignal] && ![string match *_branch_root [[$iterm getInst] getName]]} {
     set register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
-lassign [pad_clock $register_root core_register_delay [list register_shortfall $balance]] count short
-utl::report [format "Register tree: mean top flop %.1f ps, target %.1f ps, %.1f ps short, %d delay cells" \
-  $flop_mean $balance $short $count]
-foreach partition $partitions {
-  lassign [pad_clock $partition/core_clk ${partition}_clock_delay \
-    [list core_shortfall $partition [expr {$balance - $inner}]]] count short
-  utl::report [format "%s core_clk %.1f ps short of %.1f ps, inner latency %.1f ps, %d delay cells" \
-    $partition $short [expr {$balance - $inner}] $inner $count]
+lassign [pad_clock [list $register_root] core_register_delay [list register_shortfall $::partitions]] count short
+set target [expr {[top_latest] - 15.0}]
+utl::report [format "Register tree: latest top flop %.1f ps with the routing offset, %d delay cells" \
+  [top_latest] $count]
+foreach partition $::partitions {
+  set loads [list [dict get $::partition_roots $partition]/A]
+  lassign [pad_clock $loads ${partition}_clock_delay [list partition_shortfall $partition $target]] count short
+  utl::report [format "%s flops %.1f ps short of %.1f ps, inner latency %.1f ps, %d delay cells" \
+    $partition $short $target $::inner $count]
 }
 
 # SRAM clock pins onto the register tree
-# Each pin joins the register tree's net, within 80 um of it, whose driver's arrival is nearest
-# 60 ps ahead of the mean top flop, or else the nearest one. An earlier SRAM clock relieves the
-# hold margin that its inputs need. The partition branches are left alone.
+# Each pin gets a BUFx12f of its own beside it, fed from the register tree's net, within 80 um of
+# it, whose driver's arrival is nearest 90 ps ahead of the mean top flop, or else the nearest
+# one. An SRAM clock pin loads its net with 25 fF: hung on the tree directly, two of them slowed
+# one branch so much that its flops came up to 100 ps after the rest (run 21). An earlier SRAM
+# clock relieves the hold margin that its inputs need. The partition branches are left alone.
 set flop_mean [expr {[mean_clock_arrival core_hi_clk slow]}]
-set target [expr {$flop_mean - 60.0}]
+set target [expr {$flop_mean - 90.0}]
 utl::report [format "Mean top flop arrival %.1f ps, SRAM clock target %.1f ps" $flop_mean $target]
 foreach pair $::sram_clock_pins {
   lassign $pair pin net_name
@@ -255,6 +299,17 @@ foreach pair $::sram_clock_pins {
   }
 }
 estimate_parasitics -placement
+set index 0
+foreach pair $::sram_clock_pins {
+  set pin [lindex $pair 0]
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  lassign [pin_location $pin] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  incr index
+}
+estimate_parasitics -placement
 foreach pair $::sram_clock_pins {
   set pin [lindex $pair 0]
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
@@ -265,7 +320,7 @@ foreach pair $::sram_clock_pins {
 # Delay cells ahead of each rx test mux's scan input bring the partition's rx_clk pin to within
 # 15 ps of its core_clk pin in shift, measured with test_mode forced for the purpose.
 set_case_analysis 1 [get_ports test_mode]
-foreach partition [lsort $partitions] {
+foreach partition [lsort $::partitions] {
   set rx_pin [[$block findInst $partition] findITerm rx_clk]
   set mux ""
   foreach iterm [[$rx_pin getNet] getITerms] {
@@ -322,9 +377,9 @@ foreach pair $::sram_clock_pins {
   puts $stream [format "sram %s: %.1f ps" $name [clock_arrival_at $name core_hi_clk]]
 }
 set rx_inner [partition_latency rx_clk]
-foreach partition [lsort $partitions] {
+foreach partition [lsort $::partitions] {
   set pin [clock_arrival_at $partition/core_clk core_hi_clk]
-  puts $stream [format "%s core_clk pin %.1f ps, flops about %.1f ps" $partition $pin [expr {$pin + $inner}]]
+  puts $stream [format "%s core_clk pin %.1f ps, flops about %.1f ps" $partition $pin [expr {$pin + $::inner}]]
   set index [string index $partition end]
   set pin [clock_arrival_at $partition/rx_clk rx_clk_$index]
   puts $stream [format "%s rx_clk pin %.1f ps, flops about %.1f ps" $partition $pin [expr {$pin + $rx_inner}]]

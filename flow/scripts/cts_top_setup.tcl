@@ -69,8 +69,10 @@ foreach port {core_hi_clk core_lo_clk} {
 }
 branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch 100.0
 
-# MAC clocks to the rx test muxes, west to east first, in long stages because the clocks of
-# u_port1 and u_port2 cross the die within the 176 ps that their partitions leave them
+# MAC clocks to the rx test muxes, west to east first
+# The clocks of u_port1 and u_port2 cross the die. Left to the MAC's driver, the first 166 um
+# reached the first chain buffer with 112 to 185 ps of slew, and that buffer then took 59 to
+# 74 ps (run 21), so a long crossing starts with a BUFx24 at its port.
 foreach partition $::partitions {
   set mux ""
   foreach iterm [[[[$block findInst $partition] findITerm rx_clk] getNet] getITerms] {
@@ -78,7 +80,15 @@ foreach partition $::partitions {
       set mux [[$iterm getInst] getName]
     }
   }
-  branch $mux/B1 [list horizontal] ${partition}_rx_branch 150.0
+  lassign [driver_point $mux/B1] port_x port_y
+  lassign [pin_point $mux/B1] mux_x mux_y
+  if {abs($mux_x - $port_x) + abs($mux_y - $port_y) > 100.0} {
+    set index [string index $partition end]
+    insert_buffer -buffer_cell $::branch_cell -load_pins [list $mux/B1] \
+      -location [clear_point [expr {$port_x + 2.0}] $port_y] \
+      -buffer_name rx_clk_${index}_buffer -net_name rx_clk_${index}_buffered
+  }
+  branch $mux/B1 [list horizontal] ${partition}_rx_branch 110.0
 }
 
 # tree roots
