@@ -594,6 +594,14 @@ their drops add. A partition is held to 1% and the top to 2%.
 Clock trees
 ===========
 
+Every tree buffer of both levels is SLVT (BUFx12f below a BUFx24 root in the
+tree builder's trees, BUFx24 in the chains), because the partition's own clock
+latency is most of the rx budget and sets the top's balance point. On the
+placement of run 16 the partition's SLVT trees put its core flops 207 ps and
+its rx flops 163 ps behind their pins at the estimate, against 292 ps and
+197 ps with the stock RVT tree. The padding that balances the trees stays RVT
+(BUFx2).
+
 Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
 chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate
 and its enable flops, so that both PLL inputs see the same cells. The mux
@@ -609,8 +617,9 @@ each partition, and each of those a chain of BUFx24 to its partition's
 ``core_clk`` pin, placed by script evenly and at most 100 um apart along a path
 that turns 26 um inside the band, clear of the banks that reach into it.
 
-A partition's flops sit 259 ps (its slow view's clock latency) behind its
-``core_clk`` pin, and their own spread is about 33 ps. The tree step's estimate
+A partition's flops sit their slow view's clock latency behind its
+``core_clk`` pin (259 ps with the RVT tree of run 16), and their own spread is
+about 33 ps. The tree step's estimate
 takes every clock wire at M5, while the router runs the leaves on M2 and M3 and
 the chains on M4 to M7. On the routed top of run 21 the latest top flop came
 25 ps after its estimate and the partitions' latest flops from 20 ps before to
@@ -637,7 +646,7 @@ flops came up to 100 ps after the rest (run 21).
    * - top flops
      - about 480 to 550 ps
      -
-   * - partition ``core_clk`` pins (259 ps inside)
+   * - partition ``core_clk`` pins (259 ps inside, RVT tree)
      - about 285 ps
      -
    * - partition flops
@@ -649,17 +658,17 @@ flops came up to 100 ps after the rest (run 21).
    * - every core flop, both rates, flat
      - at most 595 ps
      - 100 ps
-   * - rx flops, from ``rx_clk_P`` (174 ps inside)
+   * - rx flops, from ``rx_clk_P`` (174 ps inside, RVT tree)
      - at most 350 ps
      - 80 ps
 
 Each ``rx_clk_P`` runs from its port to its rx test mux, beside the partition's
 ``rx_clk`` pin, west to east first. The clocks of ``u_port1`` and ``u_port2``
-cross the die, about 205 um, and must reach the partition's pin within 176 ps,
-the 350 ps budget less the partition's own 174 ps. Each of them starts with a
-BUFx24 at its port and one more halfway. Left to the MAC's
-driver, the first 166 um reached the first buffer with 112 to 185 ps of slew
-(run 21).
+cross the die, about 205 um, and must reach the partition's pin within the
+350 ps budget less the partition's own latency (174 ps with the RVT tree). Each
+of them starts with a BUFx24 at its port and has one more halfway. Left to the
+MAC's driver, the first 166 um reached the first buffer with 112 to 185 ps of
+slew (run 21).
 
 In ``scan_shift`` the core mux passes ``scan_clk`` into the same tree and
 branches. Each rx test mux takes its scan input from the input net of the last

@@ -4,7 +4,7 @@
 # (run 19).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::branch_cell BUFx24_ASAP7_75t_R
+set ::branch_cell BUFx24_ASAP7_75t_SL
 set ::branch_step 80.0
 
 set ::hard_boxes {}

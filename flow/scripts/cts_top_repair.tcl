@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # and south. A root of its own keeps each partition's scan tap, and any padding, off the other
 # partitions' nets.
 set ::core_net [[$block findITerm u_core_clock_mux.u_test_mux/Y] getNet]
-set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set master [[ord::get_db] findMaster $::branch_cell]
 foreach iterm [$::core_net getITerms] {
   if {[$iterm isOutputSignal]} {
     set root_location [[$iterm getInst] getLocation]
@@ -176,7 +176,7 @@ proc shift_lead {partition} {
 # 75 ps (run 21).
 foreach partition $::partitions {
   lassign [pad_clock $partition/core_clk ${partition}_shift_delay [list shift_lead $partition] 25.0 \
-    BUFx12f_ASAP7_75t_R] count short
+    BUFx12f_ASAP7_75t_SL] count short
   utl::report [format "%s rx_clk %.1f ps after core_clk in shift, %d delay cells" $partition $short $count]
 }
 
@@ -304,7 +304,7 @@ foreach pair $::sram_clock_pins {
   set pin [lindex $pair 0]
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   lassign [pin_location $pin] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $name] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   incr index

@@ -98,4 +98,4 @@ foreach partition $::partitions {
   lappend roots [[[[$block findInst $partition] findITerm rx_clk] getNet] getName]
 }
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[lsort -unique $roots]} \
-  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R -sink_clustering_buffer BUFx12f_ASAP7_75t_R"
+  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_buffer BUFx12f_ASAP7_75t_SL"
