@@ -209,10 +209,20 @@ typical-only SRAM views and are estimates.
      - 0 (ECO routes)
      - 0 router violations, DRC deck passed
      - 8,104.8 um\ :sup:`2` of cells
+   * - 22
+     - oita_ifp, trees balanced at their causes on the placement of run 20 (RVT rehearsal), tree step; partition tree probes
+     - 1624b39, SLVT trees 577b66e
+     - +0.2 (tree step, estimate)
+     - 0
+     - +10.0 (every mode, estimate)
+     -
+     -
+     - top flops at most 545.7 ps after the mux (estimate)
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
 ``06_partition_slots6.rst``, ``07_top_clock_tree.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
-``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``.
+``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
+``17_top_tree_balance.rst``.

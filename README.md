@@ -15,19 +15,24 @@ FIFO, in the 25G, 10G and scan-shift modes, which share one layout.
 The top after routing and its two ECO passes (run 21): partitions in grey in the
 corners, SRAMs in blue, standard cells in green, pins in magenta.
 
-**Both levels pass sign-off, but the design does not yet meet every target of
-the specification.** The partition gave SIGNOFF PASS in run 16 (af039c1), on a
-clean rebuild at 7f74139, and again in run 21 on the current RTL (27 checks
-passed). The top, routed on its new floorplan with designed clock trees (tree
-to detailed routing with the scripts of 2994a64) and taken through two ECO
-passes (scripts of e916aa3), gave SIGNOFF PASS with all 29 checks passed in run
-21, the function group included: worst setup +1.0 ps, worst hold +5.4 ps. Still
-open, in `signoff/pending` and the table below: the project's own targets of
-core insertion (654.4 ps against 595 ps) and core skew (175.8 ps against 100 ps)
-across the hierarchy, rx insertion of ports 1 and 2 (441.5 ps against 350 ps),
-one channel of the floorplan, and flat timing, whose hold misses by up to 41 ps
-at partition boundaries that sign-off times by the partitions' Liberty views.
-No release has been made.
+**The design is not signed off at the current commit.** The layouts of run 21
+passed sign-off at both levels: the partition with 27 checks (its layout of the
+current RTL) and the top with all 29, the function group included (worst setup
++1.0 ps, worst hold +5.4 ps; tree to detailed routing with the scripts of
+2994a64, two ECO passes with those of e916aa3). They missed the project's own
+targets of core insertion (654.4 ps against 595 ps) and core skew (175.8 ps
+against 100 ps) across the hierarchy, rx insertion of ports 1 and 2 (441.5 ps
+against 350 ps) and one channel of the floorplan, and flat timing missed hold at
+partition boundaries. Run 22 found the causes and changed the scripts: the
+clock trees of both levels (SLVT buffers, partition roots, scan taps, SRAM clock
+buffers, a balance that counts the routing offsets, rx port buffers), the hold
+margin at partition boundaries, the VLAN pair's place and the flat script's
+receive reset exception. At the tree step the top flops then came at most
+545.7 ps after the mux (estimate, RVT rehearsal). Those changes apply to both
+levels, so the signed-off layouts of run 21 are not this commit's; the layout
+of this commit is being built by one `make signoff` from a clean checkout,
+which had not finished. Every figure in the table below is from run 21 or
+earlier unless marked. No release has been made.
 
 RTL is frozen at df9f4aa. Later RTL changes need a reason from a report, a
 review finding or a failing test. Since then, eb46f50 declared the meter's stage
@@ -77,9 +82,9 @@ registers of the top's sign-off.
 | reference model and bench | 12 runs at the top, and benches of the configuration bus and of the slots at the partition, all pass; coverage checked in CI at both levels |
 | RTL | complete at full size; frozen at df9f4aa, with the two changes named above |
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels |
-| partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, on a clean rebuild at 7f74139, and again on the current RTL in run 21 |
-| top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations (run 20) and taken through two ECO passes (run 21); SIGNOFF PASS with every check, the function group included (run 21, 29 checks); the tree targets, rx insertion and one channel stay open, as listed in `signoff/pending` |
-| own checks | mux pulse, four-state and both scan shifts pass on the layouts of run 21; flat timing fails on hold across partition boundaries (up to -41.2 ps, in shift) and on core insertion, core skew and rx insertion; the targets script fails on those three and on one channel of the new floorplan |
+| partition | routed to GDS at SLOTS = 6 (run 16); SIGNOFF PASS at af039c1, on a clean rebuild at 7f74139, and on the current RTL in run 21; its tree is SLVT since 577b66e, whose layout is not yet built |
+| top | new floorplan (run 18), designed trees (runs 19 and 20), routed with 0 violations (run 20) and taken through two ECO passes (run 21); SIGNOFF PASS with every check, the function group included (run 21, 29 checks); trees rebuilt at their causes and the VLAN pair moved (run 22, tree step only); the tree targets, rx insertion, one channel and flat timing stay open in `signoff/pending` until a routed layout shows them met |
+| own checks | mux pulse, four-state and both scan shifts pass on the layouts of run 21; flat timing fails there on hold across partition boundaries (-9.4 ps at SS, -4.6 ps at FF; the shift misses of up to -41.2 ps were the flat script's own fault, mended in run 22) and on core insertion, core skew and rx insertion; the targets script fails on those three and on one channel; the reset bypass proof passes, and fails on its planted case, in CI |
 | scan stitching | the routed top of run 21 has no undriven net, and all 20 chains shift end to end |
 
 ## Building
