@@ -599,8 +599,10 @@ tree builder's trees, BUFx24 in the chains), because the partition's own clock
 latency is most of the rx budget and sets the top's balance point. On the
 placement of run 16 the partition's SLVT trees put its core flops 207 ps and
 its rx flops 163 ps behind their pins at the estimate, against 292 ps and
-197 ps with the stock RVT tree. The padding that balances the trees stays RVT
-(BUFx2).
+197 ps with the stock RVT tree. The gates of the core and rx clock muxes and
+the PLL port buffers, which the RTL instantiates in RVT, are swapped to their
+SLVT twins by the tree step for the same reason. The padding that balances the
+trees stays RVT (BUFx2).
 
 Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
 chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate

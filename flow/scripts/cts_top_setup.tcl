@@ -35,6 +35,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# clock cells in SLVT
+# The muxes and port buffers on the clock paths take their SLVT twins, like the tree buffers,
+# because the rx crossings of u_port1 and u_port2 have no time to spare (run 22).
+foreach name $::clock_cells_held {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  if {![regexp {^(AND2x2|OR2x2|AO22x2|BUFx4f)_ASAP7_75t_R$} [$master getName] -> kind]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${kind}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    utl::error FLW 31 "no SLVT twin of [$master getName]"
+  }
+  $inst swapMaster $twin
+}
+
 source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
 
 set partitions {}
