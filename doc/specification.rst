@@ -623,9 +623,10 @@ A partition's flops sit their slow view's clock latency behind its
 ``core_clk`` pin (259 ps with the RVT tree of run 16), and their own spread is
 about 33 ps. The tree step's estimate
 takes every clock wire at M5, while the router runs the leaves on M2 and M3 and
-the chains on M4 to M7. On the routed top of run 21 the latest top flop came
-25 ps after its estimate and the partitions' latest flops from 20 ps before to
-12 ps after theirs, so the balance counts with offsets of 26 ps and -6 ps. The
+the chains on M4 to M7. On the routed rehearsal of run 22 the latest top flop
+came 29 ps after its estimate, and the partitions' latest flops 38 and 47 ps
+before theirs in the west, whose chains also carry the long scan taps, and 0 and
+6 ps after in the east. The balance counts with these offsets. The
 register tree's root is padded with BUFx2 until the latest top flop is 15 ps
 after the latest partition's flops, and each partition's root is then padded
 until its latest flops are 15 ps ahead of the latest top flop. This puts the

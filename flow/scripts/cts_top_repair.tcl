@@ -199,14 +199,16 @@ utl::report [format "Top flops: 1st percentile %.1f, 99th %.1f, latest %.1f ps" 
   [percentile $arrivals 0.01] [percentile $arrivals 0.99] [lindex [lsort -real $arrivals] end]]
 
 # The estimate takes every clock wire at M5, while the router runs the tree's leaves on M2 and
-# M3 and the partition chains on M4 to M7. On the routed top of run 21 (flat timing, SS) the
-# latest top flop came 25 ps after the tree step's estimate, and each partition's latest flop
-# from 20 ps before to 12 ps after it, so the balance counts with offsets of 26 and -6 ps. The
-# partitions' latest flops are then brought to 15 ps ahead of the latest top flop, so that
-# their own 33 ps lie inside the top's spread. A partition is padded ahead of its root, which
-# feeds its chain and its scan tap alike, so that the shift match holds.
-set ::top_offset 26.0
-set ::partition_offset -6.0
+# M3 and the partition chains on M4 to M7. On the routed rehearsal of run 22 (flat timing, SS)
+# the latest top flop came 29 ps after the tree step's estimate, and the partitions' latest
+# flops 38 and 47 ps before it in the west, whose chains also carry the long scan taps, and 0
+# and 6 ps after it in the east (run 21, with other chains: -20, -18, +2 and +12 ps). The
+# balance counts with these offsets. The partitions' latest flops are then brought to 15 ps
+# ahead of the latest top flop, so that their own 33 ps lie inside the top's spread. A
+# partition is padded ahead of its root, which feeds its chain and its scan tap alike, so that
+# the shift match holds.
+set ::top_offset 29.0
+set ::partition_offsets {u_port0 -38.0 u_port1 0.0 u_port2 6.0 u_port3 -47.0}
 set ::inner [partition_latency]
 
 proc top_latest {} {
@@ -214,7 +216,8 @@ proc top_latest {} {
 }
 
 proc partition_latest {partition} {
-  return [expr {[clock_arrival_at $partition/core_clk core_hi_clk] + $::inner + $::partition_offset}]
+  set offset [dict get $::partition_offsets $partition]
+  return [expr {[clock_arrival_at $partition/core_clk core_hi_clk] + $::inner + $offset}]
 }
 
 proc register_shortfall {partitions} {
