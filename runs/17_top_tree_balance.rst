@@ -144,6 +144,68 @@ The chain of ``u_port1`` had a buffer 4 um before its test mux, which spacing
 the buffers evenly and the 110 um step of the rx crossings now avoid. All three
 modes met setup and hold after the per-mode repairs that follow the tree.
 
+Routed rehearsal
+================
+
+Flow variant ``t3`` took these RVT trees through the per-mode repairs, global
+routing (3 extra rounds, no overflow, 726,563 um) and detailed routing (15,278,
+1,691, 1,108, 23, 1 and then 0 violations), without the ECO stage. Sign-off's
+timing groups on it (``--only parasitics,slack,clocks``) gave setup -33.2 ps at
+25G, SS, on 63 endpoints, and met hold. Flat timing, from the mux output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SS unless stated
+     - Run 21, after two ECO passes
+     - Run 22 rehearsal, before the ECO
+     - Target
+   * - core insertion
+     - 654.4 ps
+     - 574.3 ps
+     - at most 595 ps
+   * - core skew across the hierarchy
+     - 175.8 ps (94.8 ps at FF)
+     - 114.3 ps (56.2 ps at FF)
+     - at most 100 ps
+   * - top flops
+     - 549.3 to 654.3 ps
+     - 506.6 to 574.3 ps
+     -
+   * - latest flops of ``u_port0``, ``u_port3``
+     - 511.1, 512.6 ps
+     - 501.5, 492.5 ps
+     -
+   * - latest flops of ``u_port1``, ``u_port2``
+     - 532.8, 542.8 ps
+     - 545.2, 554.6 ps
+     -
+   * - rx insertion of ``u_port1``, ``u_port2``, from the port
+     - 395.7, 441.5 ps
+     - 443.9, 415.8 ps
+     - at most 350 ps
+   * - shift, ``rx_clk`` pin against ``core_clk`` pin
+     - up to 4.7 ps
+     - up to 21.2 ps
+     - within 30 ps
+   * - hold across partition boundaries
+     - -9.4 ps (SS), -4.6 ps (FF)
+     - -7.0 ps (SS), -12.2 ps (FF)
+     - at least 0
+
+Insertion is met, and the top's own spread fell from 105 to 68 ps once the SRAM
+clock pins had buffers of their own. Skew still misses because the partitions
+did not land where the balance put them: against the tree step, the latest
+flops of the west partitions came 38 and 47 ps earlier and the east ones 0 and
+6 ps later, while the balance had counted one mean offset of -6 ps. The west
+chains also carry the scan taps' 130 um wires, which the M5 estimate slows. The
+balance now counts each partition's own offset and the top's +29 ps (0e21976).
+The rx crossing of ``u_port1`` had three stages, one of them 4 um before its
+test mux, and got slower; the even spacing and the 110 um step leave it two.
+The boundary hold misses are of the two kinds above, on a layout that had not
+had its ECO stage, which repairs them with the views' margin.
+
 Partition trees
 ===============
 
@@ -234,9 +296,8 @@ the first grid row above the meter state stack (69.12 um instead of 68.58 um).
 Not done
 ========
 
-The new trees were not routed in this run with SLVT buffers: the rehearsal of
-flow variant ``t3`` uses the RVT trees above, and the layout with every change
-of this run is built by ``make signoff`` from a clean checkout (the release
-candidate), which had not finished when this record was written. The routing
-offsets were measured on run 21 only. The ECO margins' setup cost was not
-measured.
+The final trees (SLVT buffers, per-partition offsets) were not routed in this
+run. The layout with every change of this run is built by one ``make signoff``
+from a clean checkout of 0e21976 (the release candidate), which had finished
+its early stages only when this record was written. The ECO stage and its hold
+margins were not run on the rehearsal, and their setup cost was not measured.

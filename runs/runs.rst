@@ -210,14 +210,14 @@ typical-only SRAM views and are estimates.
      - 0 router violations, DRC deck passed
      - 8,104.8 um\ :sup:`2` of cells
    * - 22
-     - oita_ifp, trees balanced at their causes on the placement of run 20 (RVT rehearsal), tree step; partition tree probes
-     - 1624b39, SLVT trees 577b66e
-     - +0.2 (tree step, estimate)
-     - 0
-     - +10.0 (every mode, estimate)
-     -
-     -
-     - top flops at most 545.7 ps after the mux (estimate)
+     - oita_ifp, trees balanced at their causes, rehearsed in RVT on the placement of run 20 through detailed routing (no ECO); partition tree probes
+     - 1624b39; SLVT trees 577b66e and bb7f37c; offsets 0e21976
+     - -33.2 (sign-off, before ECO; +0.0 at global route)
+     - -998 (63 endpoints)
+     - met in sign-off; -7.0 (SS) and -12.2 (FF) flat at boundaries
+     - 0 (3 extra rounds)
+     - 0 router violations
+     - flat core insertion 574.3 ps, skew 114.3 ps
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,

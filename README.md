@@ -27,11 +27,12 @@ partition boundaries. Run 22 found the causes and changed the scripts: the
 clock trees of both levels (SLVT buffers, partition roots, scan taps, SRAM clock
 buffers, a balance that counts the routing offsets, rx port buffers), the hold
 margin at partition boundaries, the VLAN pair's place and the flat script's
-receive reset exception. At the tree step the top flops then came at most
-545.7 ps after the mux (estimate, RVT rehearsal). Those changes apply to both
-levels, so the signed-off layouts of run 21 are not this commit's; the layout
-of this commit is being built by one `make signoff` from a clean checkout,
-which had not finished. Every figure in the table below is from run 21 or
+receive reset exception. Routed in RVT without the ECO stage (a rehearsal on
+the placement of run 20), the new trees met core insertion (574.3 ps) and cut
+core skew to 114.3 ps; the balance now also counts each partition's routing
+offset (0e21976). Those changes apply to both levels, so the signed-off layouts
+of run 21 are not this commit's. The layout of this commit is being built by one
+`make signoff` from a clean checkout, which had not finished. Every figure in the table below is from run 21 or
 earlier unless marked. No release has been made.
 
 RTL is frozen at df9f4aa. Later RTL changes need a reason from a report, a
@@ -47,16 +48,16 @@ sign-off's RTL comparison can pair every register (run 21).
 | core clock, 25G, after placement | 853.333 ps, aim no worse than -43 ps | ifp_port +58.4 ps, oita_ifp -44.4 ps (slow corner) | runs 10 and 12, 004349f |
 | core clock, 25G, routed, sign-off | worst slack >= 0 | ifp_port +14.2 ps; oita_ifp +1.0 ps after the second ECO pass, -9.0 ps after the first (estimate) | run 16, af039c1; run 21, 2994a64 and e916aa3 |
 | hold, every mode and corner, sign-off | worst slack >= 0 | ifp_port +5.8 ps; oita_ifp +5.4 ps (estimate) | run 16, af039c1; run 21, 2994a64 and e916aa3 |
-| core insertion from the mux | at most 595 ps | 654.4 ps at SS, 367.3 ps at FF, flat (open, estimate) | run 21, flat timing, e916aa3 |
-| core skew across the hierarchy | at most 100 ps | 175.8 ps at SS, 94.8 ps at FF, flat (open, estimate) | run 21, flat timing, e916aa3 |
-| rx insertion and skew | at most 350 ps and 80 ps | 441.5 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.3 ps for ports 0 and 3; skew 9.1 ps, at SS, flat | run 21, flat timing, e916aa3 |
+| core insertion from the mux | at most 595 ps | 654.4 ps at SS, 367.3 ps at FF, flat (open, estimate); 574.3 ps at SS on the routed rehearsal of the new trees before its ECO (RVT, estimate) | run 21, flat timing, e916aa3; run 22 rehearsal, 1624b39 |
+| core skew across the hierarchy | at most 100 ps | 175.8 ps at SS, 94.8 ps at FF, flat (open, estimate); 114.3 ps at SS and 56.2 ps at FF on the routed rehearsal (open, estimate) | run 21, flat timing, e916aa3; run 22 rehearsal, 1624b39 |
+| rx insertion and skew | at most 350 ps and 80 ps | 441.5 ps (rx_clk_2) and 395.7 ps (rx_clk_1) (open), 259.5 and 260.3 ps for ports 0 and 3; skew 9.1 ps, at SS, flat; 415.8 and 443.9 ps on the routed rehearsal, with the RVT partition (open) | run 21, flat timing, e916aa3; run 22 rehearsal, 1624b39 |
 | scan-shift rx_clk to core_clk at each partition | within 30 ps | up to 4.7 ps at SS and 4.5 ps at FF, flat | run 21, flat timing, e916aa3 |
 | partition size | about 21,000 cells (planned) | 11,759 at SLOTS = 6, plan corrected to 12,000 | run 1, de967da |
 | top size, own logic | 44,375 cells (plan corrected from 16,000 at the first synthesis) | 42,345 synthesized, buffers and ties aside, within 1.5 times the plan | run 21, targets script, e916aa3 |
 | outline area | at most 3,560 um2 partition, 74,400 um2 top | 3,529 um2 and 73,680 um2 | floorplan of runs 16 and 18 |
 | starting utilization | 58% partition, 53% top | 58.0%, 53.0% | runs 16 and 17, targets script |
 | outline aspect | height 1.25 x width | 1.250, 1.250 | runs 16 and 17, targets script |
-| channels between hard objects | under 10 um | 33.54 um between the east VLAN bank and the odd meter state SRAM, which face each other over 0.2 um (open); 8.50 um on the first floorplan | run 21, targets script; run 17 |
+| channels between hard objects | under 10 um | 33.54 um between the east VLAN bank and the odd meter state SRAM, which face each other over 0.24 um (open; the VLAN pair moved above the stack in e85a431, not yet built); 8.50 um on the first floorplan | run 21, targets script; run 17 |
 | SLVT share | at most 25% of cells | 10.6% partition, 6.1% top, 8.3% over the whole block | runs 16 and 21, targets script |
 | static IR drop | 1% partition, 2% top | 0.32% partition; top 0.91% on VDD and 0.89% on VSS (estimate) | run 16 and run 21, sign-off; run 21, targets script |
 | frame interval, saturation | at most 16 core cycles | 16 | bench, af039c1 |
