@@ -608,8 +608,7 @@ Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
 chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate
 and its enable flops, so that both PLL inputs see the same cells. The mux
 output's net is the root of the register tree, which the tree builder builds
-for the top's flops with a
-BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
+for the top's flops with a BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
 the top flops at a mean of 548 ps with BUFx12f below the root, against 588 ps
 with BUFx24 at every level. The legalizer can push a tree buffer across a bank
 from a full channel, so every tree buffer that ends over 10 um from the centre
@@ -621,13 +620,12 @@ that turns 26 um inside the band, clear of the banks that reach into it.
 
 A partition's flops sit their slow view's clock latency behind its
 ``core_clk`` pin (259 ps with the RVT tree of run 16), and their own spread is
-about 33 ps. The tree step's estimate
-takes every clock wire at M5, while the router runs the leaves on M2 and M3 and
-the chains on M4 to M7. On the routed rehearsal of run 22 the latest top flop
+about 33 ps. The tree step's estimate takes every clock wire at M5, while the
+router runs the leaves on M2 and M3 and the chains on M4 to M7. On the routed rehearsal of run 22 the latest top flop
 came 29 ps after its estimate, and the partitions' latest flops 38 and 47 ps
 before theirs in the west, whose chains also carry the long scan taps, and 0 and
-6 ps after in the east. The balance counts with these offsets. The
-register tree's root is padded with BUFx2 until the latest top flop is 15 ps
+6 ps after in the east. The balance counts with these offsets. The register
+tree's root is padded with BUFx2 until the latest top flop is 15 ps
 after the latest partition's flops, and each partition's root is then padded
 until its latest flops are 15 ps ahead of the latest top flop. This puts the
 partitions' flops inside the top's own spread.
@@ -643,7 +641,7 @@ flops came up to 100 ps after the rest (run 21).
    :header-rows: 1
    :widths: 50 30 20
 
-   * - Sinks, from the core mux output at SS (tree step, run 22)
+   * - Sinks, from the core mux output at SS (tree step, run 22, RVT)
      - Insertion delay
      - Skew
    * - top flops
