@@ -151,7 +151,8 @@ Flow variant ``t3`` took these RVT trees through the per-mode repairs, global
 routing (3 extra rounds, no overflow, 726,563 um) and detailed routing (15,278,
 1,691, 1,108, 23, 1 and then 0 violations), without the ECO stage. Sign-off's
 timing groups on it (``--only parasitics,slack,clocks``) gave setup -33.2 ps at
-25G, SS, on 63 endpoints, and met hold. Flat timing, from the mux output:
+25G, SS, on 63 endpoints, met hold, and passed all 15 clock items, port skew
+included. Flat timing, from the mux output:
 
 .. list-table::
    :header-rows: 1
