@@ -239,13 +239,19 @@ TOP_ECO_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_HOLD_MARGIN
 TOP_ECO_INPUTS = $(addprefix flow/scripts/,eco_top.tcl clock_branch.tcl boundary_hold.tcl) $(TOP_SETTINGS) $(TOP_SDC)
 
 # $(call top_eco,VARIANT,SOURCE DATABASE)
+# The route session keeps the wires of untouched nets. Where the detailed router stops it with
+# DRT-1231 (a pin without an access point, seen on the release layout's first pass), it runs once
+# more with every net routed anew; any other failure stops the stage.
 top_eco = mkdir -p $(TOP_WORK)/results/asap7/oita_ifp/$1 && \
   rm -f $(TOP_WORK)/results/asap7/oita_ifp/$1/6_eco_work.odb && \
   for mode in func_10g scan_shift func_25g; do \
     $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
       RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
   done && \
-  $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route && \
+  { $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
+    { grep -q "DRT-1231" $(TOP_WORK)/logs/asap7/oita_ifp/$1/6_eco_route.log && \
+      $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
+        RUN_LOG_NAME_STEM=6_eco_route_full; }; } && \
   $(TOP) FLOW_VARIANT=$1 do-6_report do-gds
 
 oita_ifp.eco: oita_ifp.final

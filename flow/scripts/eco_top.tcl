@@ -441,6 +441,21 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
   }
   utl::report "[llength $names] nets touched, $count of them still wired before this session"
+  # The full route: the detailed router of this release (26Q2) stopped the incremental route of
+  # the release layout's first pass with DRT-1231 on a pin of an untouched flop whose net it had
+  # ripped up, although pin access had found points for every pin. The make rule then runs this
+  # session again with ECO_FULL_ROUTE=1, and every net is routed anew from the new guides, as the
+  # base layout's detailed route was.
+  if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1} {
+    set count 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::report "full route: the wires of $count more nets removed"
+  }
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   global_connect
