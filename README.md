@@ -135,4 +135,5 @@ records are in `build/stamps/`, and removing one makes its stage run again.
 - Eight mutants survive the mutant check, within its bar, and none of them changes an outcome that the interface fixes. At the partition, a lost abort term would let the errored word that closes a frame cut by a receive reset take a start marker from the FIFO entry under the reader. A MAC presents a frame's words in consecutive receive cycles, so that entry already holds the frame's next word when the reset stops the reader, about three core cycles after it falls.
 - Four of the top's survivors change nothing at the ports. The FDB clear visits its rows in another order, which the interface leaves free, and the merge clears one bit of its response vector in cycles without a response. The aging scanner makes one more probe as it stops, and its times are reloaded before a restart uses them. The FDB banks read an unused row when idle.
 - Three more of the top's survivors move work only within the windows that the interface allows. A stream-filter write may take the issue stage at once rather than in a free cycle or after 12, which delays one lookup by a cycle at most, and the FDB arbiter may start its rotation only at ports 0 and 1, which still serves four lookups on one bank in four cycles. The request-queue head mutant needs a request to wait the full 8 cycles in its queue, which only a forced stream-filter write in a round of four requests can cause, and a write from a configuration frame on port 0 always finds the free cycle that port 0's own 16-word frame leaves.
+- The detailed router of this OpenROAD release (26Q2) stopped the release layout's first ECO route with DRT-1231 on the scan-enable pin of a flop that the ECO had not touched, after pin access had found points for every pin. The ECO stage then routes every net anew in a second session (8a73440), so the untouched nets no longer keep the wires whose parasitics the repair saw; the second ECO pass repairs on that routed result. The cause inside the router was not found.
 - `make` runs the partition with 4 threads unless NUM_CORES is given; the runs recorded here used 8 for the partition and for the top's tree, 12 for the top's detailed routing and ECO passes of runs 20 and 21, 7 for the detailed route of run 16, and 6 for the top's placement.
