@@ -111,17 +111,17 @@ sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
 The figures below are measured by flat timing (``checks/flat_timing.sh``) on
-the routed top of run 21 (second ECO pass, scripts of e916aa3), with both
-levels' netlists and sign-off parasitics in one session. Each gives the
-earliest and the latest clock arrival, late and rising, at the registers that a
-group of ports reaches through logic alone, from the clock's own pin: the
-capturing registers of an input group, the launching registers of an output
-group. The figures rest on the typical-only SRAM views only where a tree passes
-beside them, but like every figure of the top they are estimates. The core
-clocks reach the mux output 244.8 ps (25G) and 256.5 ps (10G) after their pins
-at SS, and 137.3 and 145.9 ps at FF. The mean arrival over the top's registers,
-from which the core budgets count, is 762.7 ps (25G) and 773.6 ps (10G) at SS,
-and 413.6 and 421.7 ps at FF (sign-off of run 21).
+the routed top of run 23 (the release-candidate layout, second ECO pass, layout stages of
+8a73440), with both levels' netlists and sign-off parasitics in one session.
+Each gives the earliest and the latest clock arrival, late and rising, at the
+registers that a group of ports reaches through logic alone, from the clock's
+own pin: the capturing registers of an input group, the launching registers of
+an output group. The figures rest on the typical-only SRAM views only where a
+tree passes beside them, but like every figure of the top they are estimates.
+The core clocks reach the mux output 173.7 ps (25G) and 175.7 ps (10G) after
+their pins at SS, and 113.1 and 114.4 ps at FF. Each port budget counts from
+the clock pin of the register named by ``-reference_pin`` in the hand-off SDC
+of its mode.
 
 .. list-table::
    :header-rows: 1
@@ -134,40 +134,40 @@ and 413.6 and 421.7 ps at FF (sign-off of run 21).
      - 10G, FF
    * - east, ``tx_*`` (300 registers), from ``core_hi_clk`` (25G) or
        ``core_lo_clk`` (10G)
-     - 744.1 to 783.2 ps
-     - 422.5 to 448.0 ps
-     - 755.8 to 794.9 ps
-     - 431.1 to 456.6 ps
+     - 477.8 to 534.7 ps
+     - 333.1 to 366.5 ps
+     - 479.8 to 536.7 ps
+     - 334.4 to 367.8 ps
    * - north, ``tod`` (48 registers), from the same core clock
-     - 835.2 to 842.4 ps
-     - 450.6 to 457.8 ps
-     - 846.9 to 854.1 ps
-     - 459.2 to 466.4 ps
+     - 537.1 to 546.5 ps
+     - 333.8 to 343.1 ps
+     - 539.0 to 548.4 ps
+     - 335.1 to 344.4 ps
    * - west, port 0 (576 registers), from ``rx_clk_0``
-     - 131.4 to 259.5 ps
-     - 67.2 to 135.1 ps
-     - 131.4 to 259.5 ps
-     - 67.2 to 135.1 ps
+     - 93.0 to 197.9 ps
+     - 58.4 to 123.3 ps
+     - 93.0 to 197.9 ps
+     - 58.4 to 123.3 ps
    * - west, port 1, from ``rx_clk_1``
-     - 267.5 to 395.7 ps
-     - 145.5 to 213.4 ps
-     - 267.5 to 395.7 ps
-     - 145.5 to 213.4 ps
+     - 192.9 to 297.8 ps
+     - 132.9 to 197.7 ps
+     - 192.9 to 297.8 ps
+     - 132.9 to 197.7 ps
    * - west, port 2, from ``rx_clk_2``
-     - 313.4 to 441.5 ps
-     - 181.8 to 249.7 ps
-     - 313.4 to 441.5 ps
-     - 181.8 to 249.7 ps
+     - 197.8 to 302.6 ps
+     - 136.8 to 201.6 ps
+     - 197.8 to 302.6 ps
+     - 136.8 to 201.6 ps
    * - west, port 3, from ``rx_clk_3``
-     - 132.1 to 260.3 ps
-     - 67.7 to 135.6 ps
-     - 132.1 to 260.3 ps
-     - 67.7 to 135.6 ps
+     - 93.1 to 197.9 ps
+     - 58.4 to 123.3 ps
+     - 93.1 to 197.9 ps
+     - 58.4 to 123.3 ps
 
 The west spread within a port is the receive FIFO: its entry registers sit
-behind a clock gate and two more buffers, about 128 ps at SS after the
-registers that take the MAC's inputs first. The clock also reaches each
-partition's pins at these times (latest first load, core clock / rx clock):
+behind a clock gate and more buffers, about 105 ps at SS after the registers
+that take the MAC's inputs first. The clock also reaches each partition's pins
+at these times (latest first load, core clock / rx clock):
 
 .. list-table::
    :header-rows: 1
@@ -179,29 +179,29 @@ partition's pins at these times (latest first load, core clock / rx clock):
      - 10G, SS
      - 10G, FF
    * - ``u_port0`` ``core_clk`` / ``rx_clk``
-     - 464.4 / 58.1 ps
-     - 272.0 / 29.6 ps
-     - 476.1 / 58.1 ps
-     - 280.6 / 29.6 ps
+     - 316.1 / 37.9 ps
+     - 227.1 / 22.8 ps
+     - 318.0 / 37.9 ps
+     - 228.4 / 22.8 ps
    * - ``u_port1``
-     - 486.1 / 191.6 ps
-     - 281.3 / 106.8 ps
-     - 497.8 / 191.6 ps
-     - 289.9 / 106.8 ps
+     - 292.3 / 137.5 ps
+     - 206.1 / 97.1 ps
+     - 294.3 / 137.5 ps
+     - 207.5 / 97.1 ps
    * - ``u_port2``
-     - 496.1 / 236.9 ps
-     - 289.0 / 142.9 ps
-     - 507.8 / 236.9 ps
-     - 297.7 / 142.9 ps
+     - 303.3 / 141.7 ps
+     - 215.6 / 100.7 ps
+     - 305.2 / 141.7 ps
+     - 216.9 / 100.7 ps
    * - ``u_port3``
-     - 465.9 / 58.5 ps
-     - 273.3 / 29.9 ps
-     - 477.7 / 58.5 ps
-     - 281.9 / 29.9 ps
+     - 344.4 / 38.3 ps
+     - 234.7 / 23.0 ps
+     - 346.4 / 38.3 ps
+     - 236.0 / 23.0 ps
 
 The rx clocks of ports 1 and 2 cross about 205 um from their west pins to
-their partitions, so their registers lie beyond the specification's 350 ps of
-rx insertion (open, see the README).
+their partitions, and reach their registers within the specification's 350 ps
+of rx insertion by 47 ps (302.6 ps at SS for port 2).
 
 
 Power-up and configuration
@@ -523,16 +523,17 @@ drops add.
      - Measured
    * - total power of the block, ``func_25g``
      -
-     - 101.8 mW at SS (run 21, sign-off after the second ECO pass, estimate)
+     - 105.9 mW at SS (run 23, sign-off of the release-candidate layout, estimate), of
+       which 83.2 mW in the macros (the twelve SRAMs and the four partitions)
    * - total power of the block, ``func_10g``
      -
      - not measured
    * - static IR drop inside a partition
      - 1% of each rail
-     - 0.24% on VDD, 0.32% on VSS (run 16)
+     - 0.34% on VDD, 0.41% on VSS (run 23, targets script)
    * - static IR drop in the top
      - 2% of each rail
-     - 0.91% on VDD, 0.89% on VSS (run 21, estimate)
+     - 0.77% on VDD, 0.80% on VSS (run 23, targets script, estimate)
 
 
 Hand-off views
@@ -598,19 +599,19 @@ serves every timing corner.
 Known limits
 ============
 
-- Both levels pass sign-off (run 21), but the block does not meet every target
-  of its specification: core insertion and skew across the hierarchy, rx
-  insertion of ports 1 and 2 and one channel of the floorplan are open, and
-  flat timing misses hold at partition boundaries (see the README). No release
-  has been made, and the hand-off views come from the layout of run 21.
+- The block is not signed off. On the release-candidate layout of run 23 the partition
+  passes sign-off, and the top misses setup by 13.2 ps at 25G, SS, on two
+  endpoints and clock slew by 1.1 ps at TT, and flat timing misses shift hold
+  at FF by 35.3 ps from ``rx_rst_n_3`` into the partition (see the README). No
+  release has been made, and the hand-off views come from the layout of run 23.
 - The SRAM Liberty views are typical only and carry a 10% derate, so every
   timing, power and IR-drop figure that rests on them is an estimate. The kit's
   register-file model has the wrong ports, and simulation uses a model with the
   macro's name and pins instead.
-- On the routed top of run 21 the core tree reaches its flops up to 654.4 ps
-  after the mux at SS (limit 595 ps), with 175.8 ps of skew across the
+- On the routed top of run 23 the core tree reaches its flops up to 375.5 ps
+  after the mux at SS (limit 595 ps), with 81.4 ps of skew across the
   hierarchy (limit 100 ps), and the rx clocks of ports 1 and 2 reach theirs
-  395.7 and 441.5 ps after their pins (limit 350 ps).
+  297.8 and 302.6 ps after their pins (limit 350 ps).
 - The host cannot read the tables back. A command that arrives during a clear
   is discarded without notice.
 - The learning queue drops requests when it is full, the higher ports first,

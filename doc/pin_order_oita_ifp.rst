@@ -22,8 +22,8 @@ Edge   Pins  Layers  First, um  Last, um
 =====  ====  ======  =========  ========
 west   292   M4      37.068     266.508
 east   300   M4      2.604      300.780
-north  48    M5      141.996    169.932
-south  47    M5      62.412     138.108
+north  48    M5      149.196    169.932
+south  47    M5      62.412     138.732
 =====  ====  ======  =========  ========
 
 
@@ -625,54 +625,54 @@ tx_data_1[18]   east   M4     300.492       297
 tx_data_1[15]   east   M4     300.588       298
 tx_data_1[14]   east   M4     300.684       299
 tx_data_1[12]   east   M4     300.780       300
-tod[41]         north  M5     141.996       1
-tod[45]         north  M5     142.092       2
-tod[42]         north  M5     142.764       3
-tod[46]         north  M5     142.860       4
-tod[43]         north  M5     142.956       5
-tod[39]         north  M5     143.628       6
-tod[44]         north  M5     145.164       7
-tod[40]         north  M5     145.932       8
-tod[47]         north  M5     148.140       9
-tod[36]         north  M5     149.388       10
-tod[38]         north  M5     149.580       11
-tod[37]         north  M5     149.676       12
-tod[34]         north  M5     150.444       13
-tod[33]         north  M5     150.540       14
-tod[32]         north  M5     150.732       15
-tod[35]         north  M5     151.020       16
-tod[31]         north  M5     152.076       17
-tod[29]         north  M5     153.996       18
-tod[30]         north  M5     154.092       19
-tod[27]         north  M5     155.916       20
-tod[28]         north  M5     156.492       21
-tod[26]         north  M5     156.588       22
-tod[25]         north  M5     158.604       23
-tod[24]         north  M5     159.564       24
-tod[22]         north  M5     160.332       25
-tod[21]         north  M5     160.812       26
-tod[1]          north  M5     160.908       27
-tod[0]          north  M5     161.100       28
-tod[20]         north  M5     161.292       29
-tod[23]         north  M5     161.388       30
-tod[2]          north  M5     162.348       31
-tod[19]         north  M5     162.444       32
-tod[3]          north  M5     163.404       33
-tod[16]         north  M5     164.364       34
-tod[17]         north  M5     164.556       35
-tod[18]         north  M5     164.844       36
-tod[4]          north  M5     165.516       37
-tod[15]         north  M5     168.300       38
-tod[6]          north  M5     168.396       39
-tod[5]          north  M5     168.876       40
-tod[14]         north  M5     169.260       41
-tod[7]          north  M5     169.356       42
-tod[10]         north  M5     169.452       43
-tod[9]          north  M5     169.548       44
-tod[12]         north  M5     169.644       45
-tod[13]         north  M5     169.740       46
-tod[11]         north  M5     169.836       47
-tod[8]          north  M5     169.932       48
+tod[42]         north  M5     149.196       1
+tod[43]         north  M5     149.292       2
+tod[45]         north  M5     149.388       3
+tod[41]         north  M5     149.484       4
+tod[46]         north  M5     149.580       5
+tod[1]          north  M5     149.676       6
+tod[3]          north  M5     149.964       7
+tod[39]         north  M5     150.252       8
+tod[2]          north  M5     150.348       9
+tod[0]          north  M5     151.116       10
+tod[4]          north  M5     152.652       11
+tod[47]         north  M5     153.420       12
+tod[5]          north  M5     153.612       13
+tod[44]         north  M5     153.708       14
+tod[6]          north  M5     154.860       15
+tod[40]         north  M5     156.012       16
+tod[37]         north  M5     156.396       17
+tod[7]          north  M5     157.740       18
+tod[10]         north  M5     157.932       19
+tod[8]          north  M5     158.028       20
+tod[11]         north  M5     158.220       21
+tod[9]          north  M5     158.604       22
+tod[35]         north  M5     158.988       23
+tod[13]         north  M5     159.756       24
+tod[12]         north  M5     160.524       25
+tod[14]         north  M5     160.812       26
+tod[38]         north  M5     162.444       27
+tod[15]         north  M5     163.884       28
+tod[36]         north  M5     163.980       29
+tod[17]         north  M5     165.516       30
+tod[18]         north  M5     166.476       31
+tod[19]         north  M5     167.532       32
+tod[31]         north  M5     167.916       33
+tod[32]         north  M5     168.204       34
+tod[16]         north  M5     168.300       35
+tod[28]         north  M5     168.588       36
+tod[22]         north  M5     168.684       37
+tod[20]         north  M5     168.780       38
+tod[21]         north  M5     169.068       39
+tod[29]         north  M5     169.164       40
+tod[33]         north  M5     169.260       41
+tod[24]         north  M5     169.356       42
+tod[34]         north  M5     169.452       43
+tod[25]         north  M5     169.548       44
+tod[26]         north  M5     169.644       45
+tod[27]         north  M5     169.740       46
+tod[30]         north  M5     169.836       47
+tod[23]         north  M5     169.932       48
 scan_out[3]     south  M5     62.412        1
 scan_in[12]     south  M5     62.508        2
 scan_out[1]     south  M5     62.604        3
@@ -716,8 +716,8 @@ scan_in[11]     south  M5     73.260        40
 scan_clk        south  M5     129.132       41
 scan_en         south  M5     129.228       42
 test_mode       south  M5     129.324       43
-core_rst_n      south  M5     132.012       44
-core_hi_clk     south  M5     132.108       45
-core_clk_sel    south  M5     135.180       46
-core_lo_clk     south  M5     138.108       47
+core_hi_clk     south  M5     132.108       44
+core_clk_sel    south  M5     135.180       45
+core_lo_clk     south  M5     138.108       46
+core_rst_n      south  M5     138.732       47
 ==============  =====  =====  ============  =====

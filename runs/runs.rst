@@ -218,6 +218,15 @@ typical-only SRAM views and are estimates.
      - 0 (3 extra rounds)
      - 0 router violations
      - flat core insertion 574.3 ps, skew 114.3 ps
+   * - 23
+     - both levels, one ``make signoff`` from a clean checkout (release candidate): partition SIGNOFF PASS; top through two ECO passes, SIGNOFF FAIL on setup, clock slew and record
+     - layout e5088c3 and 8a73440, checks 70b3e40
+     - -13.2 (sign-off, 2 endpoints)
+     - -24.6
+     - +5.7 (FF)
+     - 0 (3 extra rounds)
+     - 0 router violations, DRC deck passed
+     - 8,080.1 um\ :sup:`2` of cells; flat core insertion 375.5 ps, skew 81.4 ps, rx 302.6 ps
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -225,4 +234,4 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
 ``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
-``17_top_tree_balance.rst``.
+``17_top_tree_balance.rst``, ``18_release_layout.rst``.
