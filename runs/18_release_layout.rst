@@ -111,9 +111,13 @@ sign-off, but its first repair move crashed the resizer:
     4# odb::dbInst::swapMaster(odb::dbMaster*)
     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
 
-With the third pass removed, ``make signoff`` reads the second pass's layout;
-the third pass is the next attempt at the setup miss, with the VT swap move
-left out or the crash's cause found.
+A probe of the same pass with setup repair's VT swap moves left out
+(``-skip_vt_swap -skip_crit_vt_swap``, outside the flow, not kept) crashed in
+the same way in its first sizing move (``rsz::SizeUpMove``), so the fault lies
+in the global router's callback on any master swap in a session that reads the
+second pass's database, not in the move. With the third pass removed, ``make
+signoff`` reads the second pass's layout; the third pass is the next attempt at
+the setup miss, once that crash's cause is found.
 
 Sign-off and the project's checks
 =================================
