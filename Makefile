@@ -191,7 +191,7 @@ place-oita_ifp: oita_ifp.place
 	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $(TOP_RESULTS)/3_place.odb
 
 # top clock tree, routing and layout, on the partition's routed views
-.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2
+.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2 oita_ifp.eco3
 .PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
 
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl clock_branch.tcl)
@@ -232,25 +232,30 @@ oita_ifp.final: oita_ifp.route ifp_port.eco
 # session that routes the touched nets, kept as the flow variant eco. A second pass starts from
 # the first one's routed layout, whose parasitics then cover the nets that the first pass made
 # (the first pass's estimate of them left 9 ps of setup and 5 ps of hold, run 21), and is kept
-# as the flow variant eco2.
+# as the flow variant eco2. A third pass, eco3, repairs on the second one's routed layout in the
+# same way: on the release layout the first pass's route was done anew for every net (DRT-1231,
+# below), which moved 25G setup from +6.0 to -27.2 ps, and sign-off found -13.2 ps after the
+# second (run 23).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
-TOP_ECO_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco3
+# The third pass's own steps (eco_top_last.tcl) run ahead of the ECO session that it then sources.
+top_eco_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $1,eco_top.tcl) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
 TOP_ECO_INPUTS = $(addprefix flow/scripts/,eco_top.tcl clock_branch.tcl boundary_hold.tcl) $(TOP_SETTINGS) $(TOP_SDC)
 
-# $(call top_eco,VARIANT,SOURCE DATABASE)
+# $(call top_eco,VARIANT,SOURCE DATABASE[,SESSION SCRIPT])
 # The route session keeps the wires of untouched nets. Where the detailed router stops it with
 # DRT-1231 (a pin without an access point, seen on the release layout's first pass), it runs once
 # more with every net routed anew; any other failure stops the stage.
 top_eco = mkdir -p $(TOP_WORK)/results/asap7/oita_ifp/$1 && \
   rm -f $(TOP_WORK)/results/asap7/oita_ifp/$1/6_eco_work.odb && \
   for mode in func_10g scan_shift func_25g; do \
-    $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
+    $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
       RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
   done && \
-  { $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
+  { $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
     { grep -q "DRT-1231" $(TOP_WORK)/logs/asap7/oita_ifp/$1/6_eco_route.log && \
-      $(TOP) FLOW_VARIANT=$1 $(TOP_ECO_ARGS) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
+      $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
         RUN_LOG_NAME_STEM=6_eco_route_full; }; } && \
   $(TOP) FLOW_VARIANT=$1 do-6_report do-gds
 
@@ -260,19 +265,23 @@ oita_ifp.eco: oita_ifp.final
 oita_ifp.eco2: oita_ifp.eco
 	+@$(call stage,$(TOP_ECO2_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(call top_eco,eco2,$(TOP_ECO_RESULTS)/6_final.odb))
 
+oita_ifp.eco3: oita_ifp.eco2
+	+@$(call stage,$(TOP_ECO3_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS) flow/scripts/eco_top_last.tcl, \
+	  $(call top_eco,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,eco_top_last.tcl))
+
 cts-oita_ifp: oita_ifp.cts
 
 route-oita_ifp: oita_ifp.route
 
 final-oita_ifp: oita_ifp.final
 
-eco-oita_ifp: oita_ifp.eco2
+eco-oita_ifp: oita_ifp.eco3
 
 # every level to GDS, then sign-off and the project's own checks
 # Under make -n the sign-off script only says which of its steps would run.
 .PHONY: layout signoff handoff
 
-layout: ifp_port.views oita_ifp.eco2
+layout: ifp_port.views oita_ifp.eco3
 
 signoff: layout
 	+checks/signoff_all.sh
@@ -286,7 +295,7 @@ HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_MODES = func_25g func_10g scan_shift
 HANDOFF_CORNERS = slow typ fast
 PORT_FINAL = $(PORT_ECO_RESULTS)
-TOP_FINAL = $(TOP_ECO2_RESULTS)
+TOP_FINAL = $(TOP_ECO3_RESULTS)
 PORT_HANDOFF = $(HANDOFF)/ifp_port
 TOP_HANDOFF = $(HANDOFF)/oita_ifp
 
@@ -300,12 +309,12 @@ mode_of = $(patsubst %_$(call corner_of,$1),%,$1)
 .PHONY: handoff.views
 
 # Final results from outside the flow count by their content.
-HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO2_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
+HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO3_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
   $(addprefix $(final)/6_final,.odb .gds .v .spef))
 HANDOFF_INPUTS = $(addprefix flow/scripts/handoff_,lef.tcl liberty.tcl constraints.tcl) checks/handoff_files.sh \
   $(PORT_SETTINGS) $(TOP_SETTINGS) $(PORT_SDC) $(TOP_SDC) $(HANDOFF_COPIES)
 
-handoff.views: ifp_port.views oita_ifp.eco2
+handoff.views: ifp_port.views oita_ifp.eco3
 	+@$(call stage,$(HANDOFF),$(HANDOFF_INPUTS), \
 	  rm -rf $(HANDOFF) && \
 	  $(MAKE) --no-print-directory handoff-views PORT_FINAL=$(PORT_FINAL) TOP_FINAL=$(TOP_FINAL))
