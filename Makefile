@@ -240,22 +240,25 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco3
 # The third pass's own steps (eco_top_last.tcl) run ahead of the ECO session that it then sources.
-top_eco_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $1,eco_top.tcl) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5
+# Its setup margin is 25 ps: sign-off's extraction read 18.5 ps less than the second pass's own
+# estimate on the release layout (+5.3 ps, sign-off -13.2 ps, run 23), and 16.1 ps less than the
+# third pass's at 5 ps of margin (+5.3 ps, sign-off -10.8 ps, run 24).
+top_eco_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $1,eco_top.tcl) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=$(or $2,5)
 TOP_ECO_INPUTS = $(addprefix flow/scripts/,eco_top.tcl clock_branch.tcl boundary_hold.tcl) $(TOP_SETTINGS) $(TOP_SDC)
 
-# $(call top_eco,VARIANT,SOURCE DATABASE[,SESSION SCRIPT])
+# $(call top_eco,VARIANT,SOURCE DATABASE[,SESSION SCRIPT,SETUP MARGIN])
 # The route session keeps the wires of untouched nets. Where the detailed router stops it with
 # DRT-1231 (a pin without an access point, seen on the release layout's first pass), it runs once
 # more with every net routed anew; any other failure stops the stage.
 top_eco = mkdir -p $(TOP_WORK)/results/asap7/oita_ifp/$1 && \
   rm -f $(TOP_WORK)/results/asap7/oita_ifp/$1/6_eco_work.odb && \
   for mode in func_10g scan_shift func_25g; do \
-    $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
+    $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
       RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
   done && \
-  { $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
+  { $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
     { grep -q "DRT-1231" $(TOP_WORK)/logs/asap7/oita_ifp/$1/6_eco_route.log && \
-      $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
+      $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
         RUN_LOG_NAME_STEM=6_eco_route_full; }; } && \
   $(TOP) FLOW_VARIANT=$1 do-6_report do-gds
 
@@ -267,7 +270,7 @@ oita_ifp.eco2: oita_ifp.eco
 
 oita_ifp.eco3: oita_ifp.eco2
 	+@$(call stage,$(TOP_ECO3_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS) flow/scripts/eco_top_last.tcl, \
-	  $(call top_eco,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,eco_top_last.tcl))
+	  $(call top_eco,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,eco_top_last.tcl,25))
 
 cts-oita_ifp: oita_ifp.cts
 
