@@ -15,7 +15,7 @@
 # placement source, which is what the ECO session intends: the nets that the resizer changes get
 # placement estimates, the others keep the routed parasitics. This pass keeps that source.
 rename repair_timing eco_repair_timing
-proc repair_timing {args} {
+proc placement_repair {args} {
   rename design_is_routed eco_design_is_routed
   proc design_is_routed {args} {
     return 0
@@ -24,6 +24,35 @@ proc repair_timing {args} {
   rename design_is_routed ""
   rename eco_design_is_routed design_is_routed
   return -options $options $result
+}
+
+# setup repair against the routed wires
+# The resizer estimates every net that it changes anew from placement, a net whose load it only
+# resized or swapped to another VT too. With a 25 ps margin the 25G round read +25.1 ps, and
+# sign-off -18.2 ps on 11 endpoints (run 24): the worst ended at a NAND2 at the far end of a
+# routed 57-load net, which sign-off timed at 135 to 140 ps from its driver's output to its own.
+# After each setup repair the nets that kept their pins take the routed parasitics again and
+# the nets that the repair made take their estimate, and the repair runs again, up to three
+# times, until the worst slack so read reaches the margin.
+proc repair_timing {args} {
+  if {"-setup" ni $args} {
+    return [placement_repair {*}$args]
+  }
+  set margin [lindex $args [expr {[lsearch -exact $args -setup_margin] + 1}]]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    placement_repair {*}$args
+    set made {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && ![dict exists $::pins_before [$net getName]]} {
+        lappend made [$net getName]
+      }
+    }
+    annotate_wires [concat $::changed_nets $made]
+    mode_summary "routed wires again, pass $pass,"
+    if {[sta::worst_slack_cmd max] * 1e12 >= $margin} {
+      break
+    }
+  }
 }
 
 # The clock cells, partitions and some of their nets are held from the resizer; a step that
