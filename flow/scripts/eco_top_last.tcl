@@ -144,6 +144,70 @@ proc reset_delay_cells {} {
   return $nets
 }
 
+# wires kept across VT swaps
+# The route session takes up again every net of a cell that the round changed. A VT swap keeps
+# the cell's footprint and pins (the kit's R, L and SL cells draw the same size and pin shapes),
+# yet it cost a net its wires: the third pass's VT swap of one NAND2 on a routed 57-load net had
+# that net routed anew, and the far NAND2 reached sign-off 23 ps later than the repair had read
+# on the old wires (-6.0 ps against +17.1 ps, run 24). A net that the round put on the list only
+# for cells that it swapped to another VT in place keeps its wires.
+proc vt_twins {old new} {
+  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base] && [regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base] \
+    && $old_base eq $new_base}]
+}
+proc keep_vt_swapped_wires {} {
+  set block [ord::get_db_block]
+  set stream [open $::touched_file]
+  set listed [lsearch -all -inline -not -exact [split [string trim [read $stream]] "\n"] {}]
+  close $stream
+  set kept {}
+  set lines {}
+  foreach name $listed {
+    if {[dict exists $::round_listed $name]} {
+      lappend lines $name
+      continue
+    }
+    set net [$block findNet $name]
+    set swapped_only [expr {$net ne "NULL" && [dict exists $::pins_before $name] \
+      && [dict get $::pins_before $name] eq [net_pins $net]}]
+    set swaps 0
+    if {$swapped_only} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::before $inst_name]} {
+          set swapped_only 0
+        } elseif {[dict get $::before $inst_name] ne $master} {
+          if {[vt_twins [dict get $::before $inst_name] $master] && [dict get $::round_places $inst_name] eq [$inst getLocation]} {
+            incr swaps
+          } else {
+            set swapped_only 0
+          }
+        }
+      }
+    }
+    if {$swapped_only && $swaps} {
+      lappend kept $name
+    } else {
+      lappend lines $name
+    }
+  }
+  set stream [open $::touched_file w]
+  foreach name $lines {
+    puts $stream $name
+  }
+  close $stream
+  utl::report "[llength $kept] nets keep their wires, changed only by VT swaps in place"
+}
+rename write_db eco_write_db
+proc write_db {args} {
+  if {$::env(ECO_ACTION) eq "repair"} {
+    keep_vt_swapped_wires
+  }
+  eco_write_db {*}$args
+}
+
 # Both steps run once, on the first round, just before the session reads the constraints, which
 # then find the reference registers behind the new mux buffers. Their nets join the ECO's list,
 # so that the session gives them estimated wires until they are routed.
@@ -163,6 +227,17 @@ proc read_sdc {args} {
       puts $stream $name
     }
     close $stream
+  }
+  # the list and the cells' places as the round's repair finds them
+  set stream [open $::touched_file]
+  set ::round_listed {}
+  foreach name [split [string trim [read $stream]] "\n"] {
+    dict set ::round_listed $name 1
+  }
+  close $stream
+  set ::round_places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::round_places [$inst getName] [$inst getLocation]
   }
   eco_read_sdc {*}$args
 }
