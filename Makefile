@@ -191,7 +191,7 @@ place-oita_ifp: oita_ifp.place
 	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $(TOP_RESULTS)/3_place.odb
 
 # top clock tree, routing and layout, on the partition's routed views
-.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2 oita_ifp.eco3
+.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2 oita_ifp.eco3 oita_ifp.eco4
 .PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
 
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl clock_branch.tcl)
@@ -239,6 +239,7 @@ oita_ifp.final: oita_ifp.route ifp_port.eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco3
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco4
 # The third pass's own steps (eco_top_last.tcl) run ahead of the ECO session that it then sources.
 # Its setup margin is 25 ps: sign-off's extraction read 18.5 ps less than the second pass's own
 # estimate on the release layout (+5.3 ps, sign-off -13.2 ps, run 23), and 16.1 ps less than the
@@ -272,19 +273,28 @@ oita_ifp.eco3: oita_ifp.eco2
 	+@$(call stage,$(TOP_ECO3_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS) flow/scripts/eco_top_last.tcl, \
 	  $(call top_eco,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,eco_top_last.tcl,25))
 
+# The tod registers' leaf buffer takes its LVT twin on the third pass's routed layout, with every
+# wire kept, as the flow variant eco4 (flow/scripts/eco_top_tod.tcl gives the reason).
+oita_ifp.eco4: oita_ifp.eco3
+	+@$(call stage,$(TOP_ECO4_RESULTS)/6_final.gds,flow/scripts/eco_top_tod.tcl $(TOP_SETTINGS), \
+	  mkdir -p $(TOP_ECO4_RESULTS) && \
+	  $(TOP) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top_tod.tcl \
+	    ECO_SOURCE=$(TOP_ECO3_RESULTS)/6_1_fill.odb RUN_LOG_NAME_STEM=6_eco_tod && \
+	  $(TOP) FLOW_VARIANT=eco4 do-6_report do-gds)
+
 cts-oita_ifp: oita_ifp.cts
 
 route-oita_ifp: oita_ifp.route
 
 final-oita_ifp: oita_ifp.final
 
-eco-oita_ifp: oita_ifp.eco3
+eco-oita_ifp: oita_ifp.eco4
 
 # every level to GDS, then sign-off and the project's own checks
 # Under make -n the sign-off script only says which of its steps would run.
 .PHONY: layout signoff handoff
 
-layout: ifp_port.views oita_ifp.eco3
+layout: ifp_port.views oita_ifp.eco4
 
 signoff: layout
 	+checks/signoff_all.sh
@@ -298,7 +308,7 @@ HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_MODES = func_25g func_10g scan_shift
 HANDOFF_CORNERS = slow typ fast
 PORT_FINAL = $(PORT_ECO_RESULTS)
-TOP_FINAL = $(TOP_ECO3_RESULTS)
+TOP_FINAL = $(TOP_ECO4_RESULTS)
 PORT_HANDOFF = $(HANDOFF)/ifp_port
 TOP_HANDOFF = $(HANDOFF)/oita_ifp
 
@@ -312,12 +322,12 @@ mode_of = $(patsubst %_$(call corner_of,$1),%,$1)
 .PHONY: handoff.views
 
 # Final results from outside the flow count by their content.
-HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO3_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
+HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO4_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
   $(addprefix $(final)/6_final,.odb .gds .v .spef))
 HANDOFF_INPUTS = $(addprefix flow/scripts/handoff_,lef.tcl liberty.tcl constraints.tcl) checks/handoff_files.sh \
   $(PORT_SETTINGS) $(TOP_SETTINGS) $(PORT_SDC) $(TOP_SDC) $(HANDOFF_COPIES)
 
-handoff.views: ifp_port.views oita_ifp.eco3
+handoff.views: ifp_port.views oita_ifp.eco4
 	+@$(call stage,$(HANDOFF),$(HANDOFF_INPUTS), \
 	  rm -rf $(HANDOFF) && \
 	  $(MAKE) --no-print-directory handoff-views PORT_FINAL=$(PORT_FINAL) TOP_FINAL=$(TOP_FINAL))

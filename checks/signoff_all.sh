@@ -31,7 +31,7 @@ judged=(design.json designs rtl constraints tb tests/cases signoff/pending runs/
 step signoff_ifp_port --after ifp_port.eco --input "${judged[@]}" signoff/ifp_port{,.limits}.toml \
   --output build/signoff/ifp_port/report.json \
   -- signoff run signoff/ifp_port.toml -j "$cores" --out build/signoff/ifp_port
-step signoff_oita_ifp --after oita_ifp.eco3 ifp_port.views signoff_ifp_port \
+step signoff_oita_ifp --after oita_ifp.eco4 ifp_port.views signoff_ifp_port \
   --input "${judged[@]}" signoff/oita_ifp{,.limits}.toml --output build/signoff/oita_ifp/report.json \
   -- signoff run signoff/oita_ifp.toml -j "$cores" --out build/signoff/oita_ifp
 
@@ -40,7 +40,7 @@ step mux_pulse --input rtl/core_clock_mux.sv tb/models checks/mux_pulse.sh check
   -- checks/mux_pulse.sh
 step scan_shift_ifp_port --after ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv \
   -- checks/scan_shift.sh ifp_port
-step scan_shift_oita_ifp --after oita_ifp.eco3 ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv tb/models \
+step scan_shift_oita_ifp --after oita_ifp.eco4 ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv tb/models \
   -- checks/scan_shift.sh oita_ifp
 step flat_timing --after signoff_ifp_port signoff_oita_ifp --input checks/flat_timing.sh checks/flat_timing.tcl checks/reset_bypass.sh rtl/reset_sync.sv constraints \
   --output build/checks/flat_timing/flat_timing.txt -- checks/flat_timing.sh

@@ -125,7 +125,7 @@ records are in `build/stamps/`, and removing one makes its stage run again.
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
 - The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. A scratch estimate before placement gave -9 ps on that path; it was not among the worst paths of runs 12 to 14.
 - With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
-- The ECO stage times the nets it makes on a placement estimate until they are routed. After the first pass of run 21 sign-off found 14 ps of setup and 10 ps of hold that the stage had counted as met, so `make` runs a second pass on the first pass's routed layout. On the release-candidate layout of run 23 the second pass's estimate read +5.3 ps and sign-off -13.2 ps; a third pass, tried as a stage, crashed in the resizer (SIGSEGV in `GlobalRouter::addDirtyNet` on its first master swap, a VT swap, and on a sizing move when VT swaps were left out) and was not kept.
+- The ECO stage times the nets it makes on a placement estimate until they are routed. After the first pass of run 21 sign-off found 14 ps of setup and 10 ps of hold that the stage had counted as met, so `make` runs a second pass on the first pass's routed layout, and since run 24 a third (`flow/scripts/eco_top_last.tcl`). The resizer of this OpenROAD release (26Q2) estimates anew from placement every net that it changes, one whose load it only swapped to another VT too, and its repair command switches to the global router's incremental mode on a fully routed design, where the router's net map lacked nets and the session crashed (SIGSEGV in `GlobalRouter::addDirtyNet` and `getPinGridPositions`, run 24). The third pass therefore hides the routed state from each repair, reads the routed wires again after each setup repair and repairs up to three times, repairs to a 25 ps setup margin, and keeps the wires of nets changed only by VT swaps in place. The cause inside the global router was not found.
 - The MAC clocks of `u_port1` and `u_port2` cross about 205 um from the west pins and reach their flops 297.8 and 302.6 ps after their ports, flat at SS (run 23), within the 350 ps target by 47 ps; ports 0 and 3 take 197.9 ps.
 - Flat timing misses shift hold at FF by up to 35.3 ps from `rx_rst_n_3` and `rx_rst_n_0` into the partitions' receive FIFO control flops (run 23): the port's budget counts from the top's reference register, the partition's flops are clocked 93.5 ps later, and the top's sign-off, which times the partition by its Liberty view, meets it. The difference lies in how each timer sees the partition's inner tree, and is not settled.
 - Flat timing times the port budgets against the reference registers that the top's sign-off chose, read from its effective constraints, so it needs a sign-off run of the same layout first.
