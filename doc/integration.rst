@@ -111,15 +111,16 @@ sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
 The figures below are measured by flat timing (``checks/flat_timing.sh``) on
-the routed top of run 23 (the release-candidate layout, second ECO pass, layout stages of
-8a73440), with both levels' netlists and sign-off parasitics in one session.
+the routed top of run 24 (the release layout, after its third ECO pass and the tod leaf
+stage, layout stages of 3260556), with both levels' netlists and sign-off parasitics in one
+session.
 Each gives the earliest and the latest clock arrival, late and rising, at the
 registers that a group of ports reaches through logic alone, from the clock's
 own pin: the capturing registers of an input group, the launching registers of
 an output group. The figures rest on the typical-only SRAM views only where a
 tree passes beside them, but like every figure of the top they are estimates.
-The core clocks reach the mux output 173.7 ps (25G) and 175.7 ps (10G) after
-their pins at SS, and 113.1 and 114.4 ps at FF. Each port budget counts from
+The core clocks reach the mux output 187.0 ps (25G) and 186.3 ps (10G) after
+their pins at SS, and 120.1 and 119.0 ps at FF. Each port budget counts from
 the clock pin of the register named by ``-reference_pin`` in the hand-off SDC
 of its mode.
 
@@ -134,20 +135,20 @@ of its mode.
      - 10G, FF
    * - east, ``tx_*`` (300 registers), from ``core_hi_clk`` (25G) or
        ``core_lo_clk`` (10G)
-     - 477.8 to 534.7 ps
-     - 333.1 to 366.5 ps
-     - 479.8 to 536.7 ps
-     - 334.4 to 367.8 ps
+     - 491.1 to 548.0 ps
+     - 340.0 to 373.4 ps
+     - 490.4 to 547.3 ps
+     - 338.9 to 372.3 ps
    * - north, ``tod`` (48 registers), from the same core clock
-     - 537.1 to 546.5 ps
-     - 333.8 to 343.1 ps
-     - 539.0 to 548.4 ps
-     - 335.1 to 344.4 ps
+     - 537.0 to 546.4 ps
+     - 335.0 to 344.4 ps
+     - 536.3 to 545.7 ps
+     - 333.9 to 343.3 ps
    * - west, port 0 (576 registers), from ``rx_clk_0``
      - 93.0 to 197.9 ps
-     - 58.4 to 123.3 ps
+     - 58.4 to 123.2 ps
      - 93.0 to 197.9 ps
-     - 58.4 to 123.3 ps
+     - 58.4 to 123.2 ps
    * - west, port 1, from ``rx_clk_1``
      - 192.9 to 297.8 ps
      - 132.9 to 197.7 ps
@@ -159,10 +160,10 @@ of its mode.
      - 197.8 to 302.6 ps
      - 136.8 to 201.6 ps
    * - west, port 3, from ``rx_clk_3``
-     - 93.1 to 197.9 ps
-     - 58.4 to 123.3 ps
-     - 93.1 to 197.9 ps
-     - 58.4 to 123.3 ps
+     - 93.0 to 197.8 ps
+     - 58.4 to 123.2 ps
+     - 93.0 to 197.8 ps
+     - 58.4 to 123.2 ps
 
 The west spread within a port is the receive FIFO: its entry registers sit
 behind a clock gate and more buffers, about 105 ps at SS after the registers
@@ -179,25 +180,25 @@ at these times (latest first load, core clock / rx clock):
      - 10G, SS
      - 10G, FF
    * - ``u_port0`` ``core_clk`` / ``rx_clk``
-     - 316.1 / 37.9 ps
-     - 227.1 / 22.8 ps
-     - 318.0 / 37.9 ps
-     - 228.4 / 22.8 ps
+     - 329.4 / 37.9 ps
+     - 234.0 / 22.7 ps
+     - 328.6 / 37.9 ps
+     - 232.9 / 22.7 ps
    * - ``u_port1``
-     - 292.3 / 137.5 ps
-     - 206.1 / 97.1 ps
-     - 294.3 / 137.5 ps
-     - 207.5 / 97.1 ps
+     - 305.6 / 137.5 ps
+     - 213.1 / 97.1 ps
+     - 304.9 / 137.5 ps
+     - 212.0 / 97.1 ps
    * - ``u_port2``
-     - 303.3 / 141.7 ps
-     - 215.6 / 100.7 ps
-     - 305.2 / 141.7 ps
-     - 216.9 / 100.7 ps
+     - 316.6 / 141.8 ps
+     - 222.6 / 100.7 ps
+     - 315.8 / 141.8 ps
+     - 221.5 / 100.7 ps
    * - ``u_port3``
-     - 344.4 / 38.3 ps
-     - 234.7 / 23.0 ps
-     - 346.4 / 38.3 ps
-     - 236.0 / 23.0 ps
+     - 357.8 / 38.2 ps
+     - 241.7 / 23.0 ps
+     - 357.0 / 38.2 ps
+     - 240.6 / 23.0 ps
 
 The rx clocks of ports 1 and 2 cross about 205 um from their west pins to
 their partitions, and reach their registers within the specification's 350 ps
@@ -523,17 +524,17 @@ drops add.
      - Measured
    * - total power of the block, ``func_25g``
      -
-     - 105.9 mW at SS (run 23, sign-off of the release-candidate layout, estimate), of
+     - 106.0 mW at SS (run 24, sign-off of the release layout, estimate), of
        which 83.2 mW in the macros (the twelve SRAMs and the four partitions)
    * - total power of the block, ``func_10g``
      -
      - not measured
    * - static IR drop inside a partition
      - 1% of each rail
-     - 0.34% on VDD, 0.41% on VSS (run 23, targets script)
+     - 0.34% on VDD, 0.41% on VSS (run 24, targets script)
    * - static IR drop in the top
      - 2% of each rail
-     - 0.77% on VDD, 0.80% on VSS (run 23, targets script, estimate)
+     - 0.77% on VDD, 0.80% on VSS (run 24, targets script, estimate)
 
 
 Hand-off views
@@ -599,17 +600,20 @@ serves every timing corner.
 Known limits
 ============
 
-- The block is not signed off. On the release-candidate layout of run 23 the partition
-  passes sign-off, and the top misses setup by 13.2 ps at 25G, SS, on two
-  endpoints and clock slew by 1.1 ps at TT, and flat timing misses shift hold
-  at FF by 35.3 ps from ``rx_rst_n_3`` into the partition (see the README). No
-  release has been made, and the hand-off views come from the layout of run 23.
+- Release 1.0 is signed off at both levels (run 24; see the README for its
+  commit and verdicts). The hand-off views come from its layout. The top's
+  setup margin is thin: +10.4 ps at 25G, SS, and hold +5.7 ps at FF.
+- The receive resets reach the partitions through two hold cells each at the top
+  (about 60 ps at FF), because the partition takes no hold check from
+  ``rx_rst_n`` and its timing view has none, while the top's shift constraints
+  time it. The tester must hold each ``rx_rst_n_P`` steady through shift, as the
+  partition's constraints assume.
 - The SRAM Liberty views are typical only and carry a 10% derate, so every
   timing, power and IR-drop figure that rests on them is an estimate. The kit's
   register-file model has the wrong ports, and simulation uses a model with the
   macro's name and pins instead.
-- On the routed top of run 23 the core tree reaches its flops up to 375.5 ps
-  after the mux at SS (limit 595 ps), with 81.4 ps of skew across the
+- On the routed top of run 24 the core tree reaches its flops up to 375.5 ps
+  after the mux at SS (limit 595 ps), with 81.5 ps of skew across the
   hierarchy (limit 100 ps), and the rx clocks of ports 1 and 2 reach theirs
   297.8 and 302.6 ps after their pins (limit 350 ps).
 - The host cannot read the tables back. A command that arrives during a clear

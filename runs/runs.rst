@@ -227,6 +227,15 @@ typical-only SRAM views and are estimates.
      - 0 (3 extra rounds)
      - 0 router violations, DRC deck passed
      - 8,080.1 um\ :sup:`2` of cells; flat core insertion 375.5 ps, skew 81.4 ps, rx 302.6 ps
+   * - 24
+     - oita_ifp, a third ECO pass (mux branch buffers, receive-reset hold cells, placement source, routed re-reading, wires kept across VT swaps) and a tod leaf stage on run 23's layout; ``make signoff``: SIGNOFF PASS at both levels, every own check passes
+     - layout 3260556, checks b20dbdc
+     - +10.4 (sign-off)
+     - 0
+     - +5.7 (FF); shift FF across boundaries +26.3 flat
+     - 0 (ECO routes)
+     - 0 router violations, DRC deck passed
+     - 8,082.8 um\ :sup:`2` of cells; clock slew 49.2 ps at TT; port skew 30.5 ps
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -234,4 +243,5 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``08_top_routed.rst``, ``09_partition_routed.rst``, ``10_top_rebuild.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
 ``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
-``17_top_tree_balance.rst``, ``18_release_layout.rst``.
+``17_top_tree_balance.rst``, ``18_release_layout.rst``,
+``19_third_eco_pass.rst``.
