@@ -16,7 +16,21 @@ The top of the release layout after routing, its three ECO passes and the tod le
 partitions in grey in the corners, SRAMs in blue, standard cells in green, pins
 in magenta.
 
-**Release 1.0 is commit b20dbdc, signed off at both levels.** Its `make signoff`
+**Release 1.0 did not rebuild from committed files.** Its layout came from build stages
+kept from earlier runs. A `make signoff NUM_CORES=12` of 0ee73e4 in a fresh clone, at a
+directory path not used before and with an empty `build/`, repeated the partition exactly
+(routed wire 61,461 um) but gave the top another placement and tree (tree step: top flops
+at most 393.0 ps from the mux, register tree 550.8 ps with 5 delay cells, against run 23's
+403.8 ps and 538.8 ps with 4). Its first ECO pass stopped its incremental route with DRT-1231
+on `u_lookup.u_fdb.u_maintenance.compare_tag[0]$_DFF_P_/SE` and fell back to a full route,
+and its second ECO pass stopped in slew repair with `RSZ-3017 insertBufferBeforeLoad: Failed
+to insert buffer before load for load pin 'u_core_clock_mux.u_select_hi_n/A'`, so no sign-off
+ran. `make -j2 signoff` from an empty `build/` stopped sooner with ORD-0007, when the flow's
+own make started `do-3_2_place_iop` of the partition before its global placement existed.
+Release 1.0.1 is to be a layout that one such build makes. The figures below stay those of
+release 1.0 and its runs.
+
+Release 1.0 is commit b20dbdc, signed off at both levels. Its `make signoff`
 (run 24, NUM_CORES=12, in a fresh checkout whose build folder already held the
 layout stages of equal keys from 3260556 and run 23, and kept them) gave SIGNOFF PASS at the partition with 28 checks and at
 the top with 30, and flat timing, the targets script, both scan shifts, the
