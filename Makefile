@@ -9,7 +9,9 @@ TOP_SDC ?= $(CURDIR)/constraints/oita_ifp.sdc
 # DFFHQx4 has no scan twin, and SDF* stays usable so that the resizer can size scan flops.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# Each call of the flow runs its steps in order. Under make -j the flow's own make would otherwise
+# take jobs from the job server and start a step before the one that it reads (ORD-0007).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   PORT_SDC=$(PORT_SDC) TOP_SDC=$(TOP_SDC)
 PORT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ifp_port/config.mk
@@ -23,7 +25,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/base
 FLOORPLAN = openroad -python -exit $(CURDIR)/flow/floorplan.py
 CHECK_FLOORPLAN = openroad -python -exit $(CURDIR)/scripts/check_floorplan.py
 
-RTL = $(sort $(wildcard rtl/*.sv))
+SOURCE_ROOT = $(CURDIR)
+include flow/sources.mk
 PORT_SETTINGS = flow/common.mk flow/ifp_port/config.mk
 TOP_SETTINGS = flow/common.mk flow/oita_ifp/config.mk
 
@@ -45,7 +48,7 @@ stage = $(STAGE) $@ $(if $^,--after $^) --output $1 --input $2 --overrides $(cal
 
 # The flow's synthesis target follows file dates, so its results are removed first.
 ifp_port.synth:
-	+@$(call stage,$(PORT_RESULTS)/1_synth.odb,$(RTL) $(PORT_SETTINGS) $(PORT_SDC), \
+	+@$(call stage,$(PORT_RESULTS)/1_synth.odb,$(PORT_RTL) flow/sources.mk $(PORT_SETTINGS) $(PORT_SDC), \
 	  mkdir -p $(PORT_WORK) && $(PORT) clean_synth && $(PORT) synth)
 
 PORT_FLOORPLAN_HOOKS = $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl pdn_port.tcl)
@@ -67,11 +70,15 @@ ifp_port.place: ifp_port.global_place
 	  $(PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # The timing views are written in one session a corner, because with both corners loaded the
-# fast view gets the slow clock-to-output.
-ABSTRACT = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place WRITE_VIEWS=1
+# fast view gets the slow clock-to-output. The placed views have a folder of their own, which
+# the routed views never overwrite, so that the top's floorplan and placement read the same
+# views whether or not the partition has been routed by then.
+PORT_ABSTRACT = $(PORT_WORK)/abstract
+ABSTRACT = $(PORT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place WRITE_VIEWS=1 \
+  VIEW_DIR=$(PORT_ABSTRACT)
 
 ifp_port.abstract: ifp_port.place
-	+@$(call stage,$(addprefix $(PORT_RESULTS)/ifp_port,.lef _slow.lib _fast.lib), \
+	+@$(call stage,$(addprefix $(PORT_ABSTRACT)/ifp_port,.lef _slow.lib _fast.lib), \
 	  flow/scripts/abstract.tcl $(PORT_SETTINGS) $(PORT_SDC), \
 	  $(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
 	  $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
@@ -118,16 +125,23 @@ ifp_port.eco: ifp_port.final
 	    ECO_SOURCE=$(PORT_RESULTS)/6_final.odb && \
 	  $(PORT_ECO) do-6_report do-gds)
 
-# The routed views replace those of the placed abstract, one session a corner, and are copied to
-# where the top looks for them. They come after the abstract, which would otherwise overwrite them.
+# The routed views are written one session a corner and copied to where the top's tree step,
+# routing and sign-off look for them. They take the flow's mode, in which test_mode is low. The
+# top's repair in shift reads views of the shift mode, written apart, which alone carry the
+# hold check from rx_rst_n that test_mode opens past the receive reset synchronizers.
 VIEWS = $(PORT_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=6_final WRITE_VIEWS=1
+PORT_SHIFT_VIEWS = $(PORT_RESULTS)/scan_shift
+SHIFT_VIEWS = PARTITION_SLOW_LIBS=$(PORT_SHIFT_VIEWS)/ifp_port_slow.lib PARTITION_FAST_LIBS=$(PORT_SHIFT_VIEWS)/ifp_port_fast.lib
 
-ifp_port.views: ifp_port.eco ifp_port.abstract
-	+@$(call stage,$(PORT_RESULTS)/ifp_port_typ.lib,flow/scripts/abstract.tcl $(PORT_SETTINGS) $(PORT_SDC), \
+ifp_port.views: ifp_port.eco
+	+@$(call stage,$(PORT_RESULTS)/ifp_port_typ.lib $(PORT_SHIFT_VIEWS)/ifp_port_fast.lib, \
+	  flow/scripts/abstract.tcl $(PORT_SETTINGS) $(PORT_SDC), \
 	  $(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
 	  $(VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
 	  $(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast && \
-	  cp $(addprefix $(PORT_ECO_RESULTS)/ifp_port,.lef _slow.lib _fast.lib _typ.lib) $(PORT_RESULTS)/)
+	  cp $(addprefix $(PORT_ECO_RESULTS)/ifp_port,.lef _slow.lib _fast.lib _typ.lib) $(PORT_RESULTS)/ && \
+	  $(VIEWS) CORNERS=slow SIGNOFF_MODE=scan_shift VIEW_DIR=$(PORT_SHIFT_VIEWS) RUN_LOG_NAME_STEM=views_shift_slow && \
+	  $(VIEWS) CORNERS=fast SIGNOFF_MODE=scan_shift VIEW_DIR=$(PORT_SHIFT_VIEWS) RUN_LOG_NAME_STEM=views_shift_fast)
 
 cts-ifp_port: ifp_port.cts
 
@@ -157,41 +171,43 @@ four-state:
 ci:
 	checks/ci.sh
 
-# top, with ifp_port as a black box in synthesis and its abstract from floorplan on
+# top, with ifp_port as a black box in synthesis, its placed views for floorplan and placement,
+# and its routed views from the tree step on
 .PHONY: oita_ifp.synth oita_ifp.floorplan oita_ifp.place synth-oita_ifp floorplan-oita_ifp place-oita_ifp
 
 oita_ifp.synth:
 	+@$(call stage,$(TOP_RESULTS)/1_2_yosys.v, \
-	  $(RTL) flow/scripts/synth_blackboxes.tcl $(TOP_SETTINGS) $(TOP_SDC), \
+	  $(TOP_RTL) flow/sources.mk flow/scripts/synth_blackboxes.tcl $(TOP_SETTINGS) $(TOP_SDC), \
 	  mkdir -p $(TOP_WORK) && $(TOP) clean_synth && $(TOP) $(TOP_RESULTS)/1_2_yosys.v)
 
 # The netlist's database is written here, since it is the first to read the partition's LEF.
+TOP_PLACED = $(TOP) PARTITION_DIR=$(PORT_ABSTRACT)
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/scripts/,scan_swap.tcl macro_place.tcl tapcell.tcl clock_cells.tcl pdn_top.tcl)
 
 oita_ifp.floorplan: oita_ifp.synth ifp_port.abstract
 	+@$(call stage,$(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/floorplan/floorplan.mk $(TOP_RESULTS)/2_floorplan.odb, \
 	  flow/floorplan.py $(TOP_FLOORPLAN_HOOKS) $(TOP_SETTINGS) $(TOP_SDC), \
-	  $(TOP) do-1_synth && \
+	  $(TOP_PLACED) do-1_synth && \
 	  $(FLOORPLAN) --level oita_ifp --db $(TOP_RESULTS)/1_synth.odb --out $(TOP_WORK)/floorplan && \
-	  $(TOP) do-floorplan)
+	  $(TOP_PLACED) do-floorplan)
 
 TOP_PLACE_HOOKS = $(addprefix flow/scripts/,pin_place.tcl global_connect.tcl top_constraints.tcl \
   top_place_repair.tcl scan_stitch.tcl top_global_place.tcl)
 
 oita_ifp.place: oita_ifp.floorplan
-	+@$(call stage,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(TOP) do-place)
+	+@$(call stage,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(TOP_PLACED) do-place)
 
 synth-oita_ifp: oita_ifp.synth
 
 floorplan-oita_ifp: oita_ifp.floorplan
 
 place-oita_ifp: oita_ifp.place
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	$(TOP_PLACED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_DB=3_place.odb
 	$(CHECK_FLOORPLAN) --level oita_ifp --work $(TOP_WORK) --db $(TOP_RESULTS)/3_place.odb
 
 # top clock tree, routing and layout, on the partition's routed views
-.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco oita_ifp.eco2 oita_ifp.eco3 oita_ifp.eco4
+.PHONY: oita_ifp.cts oita_ifp.grt oita_ifp.route oita_ifp.final oita_ifp.eco
 .PHONY: cts-oita_ifp route-oita_ifp final-oita_ifp eco-oita_ifp
 
 TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl cts_top_repair.tcl clock_branch.tcl)
@@ -201,12 +217,17 @@ TOP_CTS_HOOKS = $(addprefix flow/scripts/,top_constraints.tcl cts_top_setup.tcl 
 # has room, cost 25G 138 ps of setup on the tod inputs when it came first (run 19).
 MODE_REPAIR = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_repair.tcl
 
+# the partition's views of a mode, as words for the flow's command line
+mode_views = case $$mode in scan_shift) views='$(SHIFT_VIEWS)' ;; *) views='' ;; esac
+
 # $(call mode_repair,DATABASE,LOG PREFIX)
 mode_repair = for mode in func_10g scan_shift func_25g; do \
-    $(MODE_REPAIR) MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=$2_repair_$$mode || exit 1; \
+    $(mode_views); \
+    $(MODE_REPAIR) $$views MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=repair RUN_LOG_NAME_STEM=$2_repair_$$mode || exit 1; \
   done && \
   for mode in func_25g func_10g scan_shift; do \
-    $(MODE_REPAIR) MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=$2_check_$$mode || exit 1; \
+    $(mode_views); \
+    $(MODE_REPAIR) $$views MODE_DB=$1 REPAIR_MODE=$$mode REPAIR_ACTION=check RUN_LOG_NAME_STEM=$2_check_$$mode || exit 1; \
   done
 
 oita_ifp.cts: oita_ifp.place ifp_port.views
@@ -228,59 +249,43 @@ oita_ifp.route: oita_ifp.grt
 oita_ifp.final: oita_ifp.route ifp_port.eco
 	+@$(call stage,$(TOP_RESULTS)/6_final.gds,$(TOP_SETTINGS),$(TOP) do-finish && $(TOP) do-gds)
 
-# ECO rounds on the routed top, one session a mode with the others' edits kept, then one
-# session that routes the touched nets, kept as the flow variant eco. A second pass starts from
-# the first one's routed layout, whose parasitics then cover the nets that the first pass made
-# (the first pass's estimate of them left 9 ps of setup and 5 ps of hold, run 21), and is kept
-# as the flow variant eco2. A third pass, eco3, repairs on the second one's routed layout in the
-# same way: on the release layout the first pass's route was done anew for every net (DRT-1231,
-# below), which moved 25G setup from +6.0 to -27.2 ps, and sign-off found -13.2 ps after the
-# second (run 23).
+# ECO passes on the routed top (flow/scripts/eco_top.tcl), kept as the flow variants eco_1 to eco_3.
+# A pass repairs each mode in a session of its own on the last routed layout, with the other
+# modes' edits kept, and then routes the nets that it touched. The next pass reads that layout's
+# parasitics, which then cover the nets that the pass made. Passes end when one changes nothing,
+# after three at most, and the last routed layout is copied to the variant eco.
+# The setup margin is 25 ps, because sign-off's extraction read 16 to 18 ps less than the ECO's
+# own estimate on the release layout (run 24). A session repairs only where its mode reads under
+# 15 ps of setup or 3 ps of hold on the routed layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco
-TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco2
-TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco3
-TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/oita_ifp/eco4
-# The third pass's own steps (eco_top_last.tcl) run ahead of the ECO session that it then sources.
-# Its setup margin is 25 ps: sign-off's extraction read 18.5 ps less than the second pass's own
-# estimate on the release layout (+5.3 ps, sign-off -13.2 ps, run 23), and 16.1 ps less than the
-# third pass's at 5 ps of margin (+5.3 ps, sign-off -10.8 ps, run 24).
-top_eco_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $1,eco_top.tcl) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=$(or $2,5)
+TOP_ECO_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 \
+  ECO_SETUP_BAR=15 ECO_HOLD_BAR=3
 TOP_ECO_INPUTS = $(addprefix flow/scripts/,eco_top.tcl clock_branch.tcl boundary_hold.tcl) $(TOP_SETTINGS) $(TOP_SDC)
 
-# $(call top_eco,VARIANT,SOURCE DATABASE[,SESSION SCRIPT,SETUP MARGIN])
-# The route session keeps the wires of untouched nets. Where the detailed router stops it with
-# DRT-1231 (a pin without an access point, seen on the release layout's first pass), it runs once
-# more with every net routed anew; any other failure stops the stage.
-top_eco = mkdir -p $(TOP_WORK)/results/asap7/oita_ifp/$1 && \
-  rm -f $(TOP_WORK)/results/asap7/oita_ifp/$1/6_eco_work.odb && \
-  for mode in func_10g scan_shift func_25g; do \
-    $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=repair REPAIR_MODE=$$mode \
-      RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
+top_eco_passes = source=$(TOP_RESULTS)/6_final.odb && \
+  for pass in 1 2 3; do \
+    variant=eco_$$pass; \
+    results=$(TOP_WORK)/results/asap7/oita_ifp/$$variant; \
+    mkdir -p $$results && rm -f $$results/6_eco_work.odb || exit 1; \
+    for mode in func_10g scan_shift func_25g; do \
+      $(mode_views); \
+      $(TOP) $$views FLOW_VARIANT=$$variant $(TOP_ECO_ARGS) ECO_SOURCE=$$source ECO_ACTION=repair REPAIR_MODE=$$mode \
+        RUN_LOG_NAME_STEM=6_eco_$$mode || exit 1; \
+    done; \
+    if awk '{ changed += $$2 } END { exit (changed > 0) }' $$results/6_eco_changed.txt; then \
+      echo "ECO pass $$pass: nothing to repair on $$source"; \
+      break; \
+    fi; \
+    $(TOP) FLOW_VARIANT=$$variant $(TOP_ECO_ARGS) ECO_SOURCE=$$source ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route && \
+    $(TOP) FLOW_VARIANT=$$variant do-6_report do-gds || exit 1; \
+    source=$$results/6_final.odb; \
   done && \
-  { $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=route RUN_LOG_NAME_STEM=6_eco_route || \
-    { grep -q "DRT-1231" $(TOP_WORK)/logs/asap7/oita_ifp/$1/6_eco_route.log && \
-      $(TOP) FLOW_VARIANT=$1 $(call top_eco_args,$3,$4) ECO_SOURCE=$2 ECO_ACTION=route ECO_FULL_ROUTE=1 \
-        RUN_LOG_NAME_STEM=6_eco_route_full; }; } && \
-  $(TOP) FLOW_VARIANT=$1 do-6_report do-gds
+  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
+  cp $$(dirname $$source)/6_final.* $$(dirname $$source)/6_1_fill.* $(TOP_ECO_RESULTS)/ && \
+  echo "ECO: the final layout is $$source"
 
 oita_ifp.eco: oita_ifp.final
-	+@$(call stage,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(call top_eco,eco,$(TOP_RESULTS)/6_final.odb))
-
-oita_ifp.eco2: oita_ifp.eco
-	+@$(call stage,$(TOP_ECO2_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(call top_eco,eco2,$(TOP_ECO_RESULTS)/6_final.odb))
-
-oita_ifp.eco3: oita_ifp.eco2
-	+@$(call stage,$(TOP_ECO3_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS) flow/scripts/eco_top_last.tcl, \
-	  $(call top_eco,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,eco_top_last.tcl,25))
-
-# The tod registers' leaf buffer takes its LVT twin on the third pass's routed layout, with every
-# wire kept, as the flow variant eco4 (flow/scripts/eco_top_tod.tcl gives the reason).
-oita_ifp.eco4: oita_ifp.eco3
-	+@$(call stage,$(TOP_ECO4_RESULTS)/6_final.gds,flow/scripts/eco_top_tod.tcl $(TOP_SETTINGS), \
-	  mkdir -p $(TOP_ECO4_RESULTS) && \
-	  $(TOP) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top_tod.tcl \
-	    ECO_SOURCE=$(TOP_ECO3_RESULTS)/6_1_fill.odb RUN_LOG_NAME_STEM=6_eco_tod && \
-	  $(TOP) FLOW_VARIANT=eco4 do-6_report do-gds)
+	+@$(call stage,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_INPUTS),$(top_eco_passes))
 
 cts-oita_ifp: oita_ifp.cts
 
@@ -288,15 +293,20 @@ route-oita_ifp: oita_ifp.route
 
 final-oita_ifp: oita_ifp.final
 
-eco-oita_ifp: oita_ifp.eco4
+eco-oita_ifp: oita_ifp.eco
 
 # every level to GDS, then sign-off and the project's own checks
 # Under make -n the sign-off script only says which of its steps would run.
 .PHONY: layout signoff handoff
 
-layout: ifp_port.views oita_ifp.eco4
+layout: ifp_port.views oita_ifp.eco
 
-signoff: layout
+# Under make -j the partition's sign-off and the checks of the RTL run beside the top's flow.
+.PHONY: signoff-ifp_port
+signoff-ifp_port: ifp_port.views
+	+checks/signoff_all.sh signoff_ifp_port scan_shift_ifp_port four_state mux_pulse
+
+signoff: layout signoff-ifp_port
 	+checks/signoff_all.sh
 
 # hand-off views of both levels
@@ -308,7 +318,7 @@ HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_MODES = func_25g func_10g scan_shift
 HANDOFF_CORNERS = slow typ fast
 PORT_FINAL = $(PORT_ECO_RESULTS)
-TOP_FINAL = $(TOP_ECO4_RESULTS)
+TOP_FINAL = $(TOP_ECO_RESULTS)
 PORT_HANDOFF = $(HANDOFF)/ifp_port
 TOP_HANDOFF = $(HANDOFF)/oita_ifp
 
@@ -322,12 +332,12 @@ mode_of = $(patsubst %_$(call corner_of,$1),%,$1)
 .PHONY: handoff.views
 
 # Final results from outside the flow count by their content.
-HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO4_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
+HANDOFF_COPIES = $(foreach final,$(filter-out $(PORT_ECO_RESULTS) $(TOP_ECO_RESULTS),$(PORT_FINAL) $(TOP_FINAL)), \
   $(addprefix $(final)/6_final,.odb .gds .v .spef))
 HANDOFF_INPUTS = $(addprefix flow/scripts/handoff_,lef.tcl liberty.tcl constraints.tcl) checks/handoff_files.sh \
   $(PORT_SETTINGS) $(TOP_SETTINGS) $(PORT_SDC) $(TOP_SDC) $(HANDOFF_COPIES)
 
-handoff.views: ifp_port.views oita_ifp.eco4
+handoff.views: ifp_port.views oita_ifp.eco
 	+@$(call stage,$(HANDOFF),$(HANDOFF_INPUTS), \
 	  rm -rf $(HANDOFF) && \
 	  $(MAKE) --no-print-directory handoff-views PORT_FINAL=$(PORT_FINAL) TOP_FINAL=$(TOP_FINAL))

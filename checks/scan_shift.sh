@@ -22,18 +22,6 @@ esac
 # the latest database of a level
 latest_db() {
   local results=$root/build/flow/$1/results/asap7/$1/base
-  if [[ -f $results/../eco4/6_final.odb ]]; then
-    echo "$results/../eco4/6_final.odb"
-    return
-  fi
-  if [[ -f $results/../eco3/6_final.odb ]]; then
-    echo "$results/../eco3/6_final.odb"
-    return
-  fi
-  if [[ -f $results/../eco2/6_final.odb ]]; then
-    echo "$results/../eco2/6_final.odb"
-    return
-  fi
   if [[ -f $results/../eco/6_final.odb ]]; then
     echo "$results/../eco/6_final.odb"
     return

@@ -15,10 +15,19 @@ dry=0
 
 # A step is kept while its inputs, its command and the stages that it reads are those of its
 # last run that ended with status 0.
+# Steps named on the command line run alone, so that make can start them as soon as their
+# layouts exist.
+all_steps=(signoff_ifp_port signoff_oita_ifp four_state mux_pulse scan_shift_ifp_port scan_shift_oita_ifp flat_timing targets)
+chosen=("${@:-${all_steps[@]}}")
+for name in "${chosen[@]}"; do
+  [[ " ${all_steps[*]} " == *" $name "* ]] || { echo "signoff_all: no step $name"; exit 2; }
+done
+
 # step NAME [--input FILE...] [--after STAGE...] [--output FILE...] -- COMMAND
 step() {
   local name=$1
   shift
+  [[ " ${chosen[*]} " == *" $name "* ]] || return 0
   python3 flow/stage.py "$name" --tool signoff iverilog verilator --log "$out/$name.log" "$@"
   local status=$?
   ((dry)) || echo $status > "$out/$name.status"
@@ -31,7 +40,7 @@ judged=(design.json designs rtl constraints tb tests/cases signoff/pending runs/
 step signoff_ifp_port --after ifp_port.eco --input "${judged[@]}" signoff/ifp_port{,.limits}.toml \
   --output build/signoff/ifp_port/report.json \
   -- signoff run signoff/ifp_port.toml -j "$cores" --out build/signoff/ifp_port
-step signoff_oita_ifp --after oita_ifp.eco4 ifp_port.views signoff_ifp_port \
+step signoff_oita_ifp --after oita_ifp.eco ifp_port.views signoff_ifp_port \
   --input "${judged[@]}" signoff/oita_ifp{,.limits}.toml --output build/signoff/oita_ifp/report.json \
   -- signoff run signoff/oita_ifp.toml -j "$cores" --out build/signoff/oita_ifp
 
@@ -40,7 +49,7 @@ step mux_pulse --input rtl/core_clock_mux.sv tb/models checks/mux_pulse.sh check
   -- checks/mux_pulse.sh
 step scan_shift_ifp_port --after ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv \
   -- checks/scan_shift.sh ifp_port
-step scan_shift_oita_ifp --after oita_ifp.eco4 ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv tb/models \
+step scan_shift_oita_ifp --after oita_ifp.eco ifp_port.eco --input checks/scan_shift.sh checks/scan_shift_tb.sv tb/models \
   -- checks/scan_shift.sh oita_ifp
 step flat_timing --after signoff_ifp_port signoff_oita_ifp --input checks/flat_timing.sh checks/flat_timing.tcl checks/reset_bypass.sh rtl/reset_sync.sv constraints \
   --output build/checks/flat_timing/flat_timing.txt -- checks/flat_timing.sh
@@ -51,7 +60,7 @@ step targets --after signoff_ifp_port signoff_oita_ifp flat_timing --input check
 
 passed=0
 failed=0
-for name in signoff_ifp_port signoff_oita_ifp four_state mux_pulse scan_shift_ifp_port scan_shift_oita_ifp flat_timing targets; do
+for name in "${chosen[@]}"; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
   verdict=$(grep -h "^SIGNOFF " "$out/$name.log" 2>/dev/null | tail -1)
   if [ "$status" = 0 ] && ! grep -q "^SIGNOFF OPEN" <<< "$verdict"; then

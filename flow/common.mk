@@ -5,9 +5,8 @@ export WORK_HOME = $(PROJECT_ROOT)/build/flow/$(DESIGN_NAME)
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 # sources
-RTL_PACKAGE = $(PROJECT_ROOT)/rtl/ifp_pkg.sv
-export VERILOG_FILES = $(RTL_PACKAGE) \
-  $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+SOURCE_ROOT = $(PROJECT_ROOT)
+include $(FLOW_ROOT)/sources.mk
 export SYNTH_HDL_FRONTEND = slang
 
 # libraries

@@ -7,6 +7,7 @@ import shlex
 import signal
 import subprocess
 import sys
+import time
 
 STAMPS = "build/stamps"
 
@@ -298,6 +299,7 @@ def main():
 
     # run
     print(f"{name}: running ({reason})", flush=True)
+    started = time.time()
     if os.path.exists(stamp_path):
         os.remove(stamp_path)
     shell = ["bash", "-e", "-o", "pipefail", "-c", options.command]
@@ -316,9 +318,12 @@ def main():
         print(f"{name}: finished without {listed(project_path(path, root) for path in missing)}",
               file=sys.stderr, flush=True)
         return 1
+    # Start and duration are kept beside the key, for planning, and take no part in it.
+    seconds = round(time.time() - started)
     if not unfinished:
-        write_stamp(stamp_path, {"key": key, "parts": parts})
-    print(f"{name}: done", flush=True)
+        write_stamp(stamp_path, {"key": key, "started": time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(started)),
+                                 "seconds": seconds, "parts": parts})
+    print(f"{name}: done in {seconds // 60} min {seconds % 60} s", flush=True)
     return 0
 
 

@@ -4,7 +4,7 @@ patience = 3
 
 # the layout after the ECO passes; "-D stage=base" judges the routed layout ahead of them
 [vars]
-stage = "eco4"
+stage = "eco"
 
 [files]
 synth = "build/flow/oita_ifp/results/asap7/oita_ifp/base/1_2_yosys.v"

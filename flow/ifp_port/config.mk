@@ -1,6 +1,8 @@
 export DESIGN_NAME = ifp_port
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(PORT_RTL))
+
 export SDC_FILE = $(PORT_SDC)
 export PORT_CONSTRAINTS = $(PORT_SDC)
 

@@ -1,6 +1,8 @@
 export DESIGN_NAME = oita_ifp
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL))
+
 export SDC_FILE = $(TOP_SDC)
 
 # partition views, written from the routed ifp_port

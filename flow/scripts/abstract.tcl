@@ -17,6 +17,11 @@ if {![string match {[123]_*} $::env(ABSTRACT_SOURCE)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+set view_dir $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+  file mkdir $view_dir
+}
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_timing_model -scene $corner $view_dir/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef

@@ -319,6 +319,133 @@ foreach pair $::sram_clock_pins {
   utl::report "$name [clock_arrival_at $name core_hi_clk] ps"
 }
 
+# tod register leaf
+# The tod registers, taken off the tree before it was built, get a leaf of their own at their
+# centre, fed from the tree net within 80 um whose arrival lies one leaf stage ahead of the mean
+# top flop, so that they sit at the port budget's reference. The stage's delay is measured on a
+# first choice and the net chosen again with it. The leaf is a BUFx24 in LVT: on run 23's
+# layout its RVT twin took 69.2 ps at SS and put tod_q[1] 42.68 ps after the mean register, past
+# the port skew limit of 42.667 ps, and its SLVT twin left 1.6 ps of the tod hold where the LVT
+# twin left 9 ps (run 24). A BUFx12f gave the 48 clock pins 61.5 ps of slew at TT, over the limit
+# of 60 ps (run 20).
+set sum_x 0.0
+set sum_y 0.0
+foreach name $::tod_clock_pins {
+  lassign [pin_point $name] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / [llength $::tod_clock_pins]}]
+set centre_y [expr {$sum_y / [llength $::tod_clock_pins]}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [pin_point [$inst getName]/Y] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 80.0} {
+    continue
+  }
+  set arrival [clock_arrival_at [$inst getName]/Y core_hi_clk]
+  if {$arrival ne ""} {
+    lappend candidates [list $inst $arrival]
+  }
+}
+if {![llength $candidates]} {
+  utl::error FLW 26 "no tree net with a core_hi_clk arrival within 80 um of the tod registers"
+}
+set flop_mean [mean_clock_arrival core_hi_clk slow]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tod_clock_leaf]
+set leaf_net [odb::dbNet_create $block tod_clock]
+$leaf_net setSigType CLOCK
+[$leaf findITerm Y] connect $leaf_net
+foreach name $::tod_clock_pins {
+  [$block findITerm $name] connect $leaf_net
+}
+lassign [clear_point $centre_x $centre_y] x y
+$leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+$leaf setPlacementStatus PLACED
+set stage 40.0
+foreach round {1 2} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate inst arrival
+    set cost [expr {abs($arrival + $stage - $flop_mean)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  lassign $best inst arrival
+  set input [$leaf findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[$inst findITerm Y] getNet]
+  estimate_parasitics -placement
+  set tod_arrival [clock_arrival_at [lindex $::tod_clock_pins 0] core_hi_clk]
+  set stage [expr {$tod_arrival - $arrival}]
+}
+global_connect
+utl::report [format "%d tod register clock pins on a leaf fed by %s, at %.1f ps against the mean top flop's %.1f ps" \
+  [llength $::tod_clock_pins] [$inst getName] $tod_arrival $flop_mean]
+
+# test_mode tree
+# Every mode holds test_mode by case analysis, so the resizer leaves its 450 um net to the muxes
+# and partition pins unbuffered (440 to 830 ps of slew in run 17). A BUFx12f at the pin drives the
+# reset bypass beside it and one chain of BUFx24, a stage every 80 um, to each corner's rx test
+# mux and partition pin and to the core mux.
+set test_net [$block findNet test_mode]
+set loads {}
+set held {}
+foreach iterm [$test_net getITerms] {
+  set inst [$iterm getInst]
+  lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+lassign [driver_point [lindex $loads 0]] port_x port_y
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
+  -location [clear_point $port_x [expr {$port_y + 2.0}]] -buffer_name test_mode_root -net_name test_mode_root
+set middle_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set middle_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set groups {}
+foreach load $loads {
+  lassign [pin_point $load] x y
+  if {hypot($x - $port_x, $y - $port_y) < 20.0} {
+    continue
+  } elseif {abs($x - $middle_x) < 40.0 && abs($y - $middle_y) < 40.0} {
+    dict lappend groups centre $load
+  } else {
+    dict lappend groups [expr {$y > $middle_y ? "north" : "south"}]_[expr {$x > $middle_x ? "east" : "west"}] $load
+  }
+}
+set ::branch_cell BUFx24_ASAP7_75t_R
+dict for {name group} $groups {
+  estimate_parasitics -placement
+  branch $group [list vertical] test_mode_$name 80.0
+}
+set ::branch_cell BUFx24_ASAP7_75t_SL
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+# scan input buffers
+# Both rates hold scan_in by case analysis, so the resizer leaves the BUFx2 that placement puts on
+# each scan input, and six of them drove their long nets at up to 432 ps of slew at SS (run 20).
+set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+    $inst swapMaster $stronger
+    incr count
+  }
+}
+utl::report "$count scan input buffers take a BUFx6f"
+estimate_parasitics -placement
+
 # scan clock at the rx pins
 # Delay cells ahead of each rx test mux's scan input bring the partition's rx_clk pin to within
 # 15 ps of its core_clk pin in shift, measured with test_mode forced for the purpose.

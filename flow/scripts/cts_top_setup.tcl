@@ -25,6 +25,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "Took [llength $::sram_clock_pins] SRAM clock pins off the tree"
 
+# tod registers off the tree
+# The tree builder hung the tod registers on a branch whose last buffer but one drives a long
+# wire, and sign-off timed them 139 ps after the port budget's reference register (run 20). They
+# come off the tree here and get a leaf of their own once it is built.
+set ::tod_clock_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match tod* [$bterm getName]]} {
+    continue
+  }
+  set waiting [list [$bterm getNet]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend ::tod_clock_pins [$inst getName]/CLK
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend waiting [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set ::tod_clock_pins [lsort -unique $::tod_clock_pins]
+set ::tod_clock_net ""
+foreach name $::tod_clock_pins {
+  set pin [[ord::get_db_block] findITerm $name]
+  set ::tod_clock_net [[$pin getNet] getName]
+  $pin disconnect
+}
+utl::report "Took [llength $::tod_clock_pins] tod register clock pins off the tree"
+
 # The tree builder buffers the long PLL, MAC and scan clock nets ahead of the muxes too, and stops
 # at a dont_touch load. The mux cells are released for the tree step and held again after it.
 set ::clock_cells_held {}
@@ -80,10 +114,33 @@ proc net_loads {net} {
   }
   return $loads
 }
+# Each PLL branch takes a stage every 60 um. With 100 um the last 85 um of it drove the mux's
+# stage and enable flops and its gate, which sign-off found at 61.1 ps of clock slew at TT
+# against the limit of 60 ps (run 23).
 foreach port {core_hi_clk core_lo_clk} {
-  branch [net_loads [[[$block findInst ${port}_buffer] findITerm Y] getNet]] [list vertical] ${port}_branch 100.0
+  branch [net_loads [[[$block findInst ${port}_buffer] findITerm Y] getNet]] [list vertical] ${port}_branch 60.0
 }
 branch [list u_core_clock_mux.u_test_mux/A1] [list vertical] scan_clk_branch 100.0
+
+# rate select to the mux
+# Its port buffer is a BUFx2 beside the pin and the mux lies at the die centre. Left so, the net
+# reached the mux's select inverter over the slew limit on a rebuilt layout, where the ECO's
+# repair stopped on it (RSZ-3017). The net is held from the resizer because its loads are held
+# (clock_cells.tcl), so the chain is built here and held in turn.
+set select_net [[[$block findInst core_clk_sel_buffer] findITerm Y] getNet]
+$select_net setDoNotTouch 0
+set select_loads [net_loads $select_net]
+set ::branch_cell BUFx6f_ASAP7_75t_R
+branch $select_loads [list vertical] core_clk_sel_branch 80.0
+set ::branch_cell BUFx24_ASAP7_75t_SL
+set load [lindex $select_loads 0]
+while {1} {
+  [[$block findITerm $load] getNet] setDoNotTouch 1
+  set load [driver_input $load]
+  if {[string match core_clk_sel_buffer/* $load]} {
+    break
+  }
+}
 
 # MAC clocks to the rx test muxes, west to east first
 # The clocks of u_port1 and u_port2 cross the die. Left to the MAC's driver, the first 166 um

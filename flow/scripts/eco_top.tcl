@@ -1,11 +1,21 @@
-# One session a mode repairs what the routed top still misses, with the parasitics extracted
-# from the routed source, and a last session routes the nets it touched. Nets that were not
-# touched keep their wires.
+# An ECO pass on the routed top, run by the make rule of oita_ifp.eco in sessions:
+#   repair, one session a mode (func_10g, scan_shift, func_25g) with the other modes' edits kept:
+#     the routed source's parasitics, with estimated wires for the nets that this pass made,
+#     the port hold reference of sign-off, slew and capacitance repair in the first session,
+#     a second driver on data nets still over 300 ps of slew, setup repair read again against
+#     the routed wires, hold repair, legalization of the changed cells alone, and the list of
+#     nets to route again, less those changed only by VT swaps in place;
+#   route, one session: the listed nets are routed again and every other wire is kept.
+# A session repairs only where its mode misses the pass's bar or, in the first session, where a
+# pin breaks a slew or capacitance limit, so that a pass on a layout that meets them changes
+# nothing and ends the stage. Cells held by the floorplan and the tree step (dont_touch), and
+# their nets, are left to those stages.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set work $::env(RESULTS_DIR)/6_eco_work.odb
 set touched_file $::env(RESULTS_DIR)/6_eco_nets.txt
+set changed_file $::env(RESULTS_DIR)/6_eco_changed.txt
 
 if {$::env(ECO_ACTION) eq "repair"} {
   set first_round [expr {![file exists $work]}]
@@ -13,13 +23,13 @@ if {$::env(ECO_ACTION) eq "repair"} {
     read_db $work
   } else {
     read_db $::env(ECO_SOURCE)
-    set stream [open $touched_file w]
-    close $stream
+    close [open $touched_file w]
+    close [open $changed_file w]
   }
   set block [ord::get_db_block]
   remove_fillers
 
-  # cells, masters and net pins before the round
+  # cells, masters, places and net pins before the round
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -28,8 +38,10 @@ if {$::env(ECO_ACTION) eq "repair"} {
     return [lsort $pins]
   }
   set before {}
+  set places {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
   set pins_before {}
   foreach net [$block getNets] {
@@ -37,72 +49,16 @@ if {$::env(ECO_ACTION) eq "repair"} {
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
-
-  # test_mode tree
-  # Every mode holds test_mode by case analysis, so the resizer leaves its 450 um net to the
-  # muxes and partition pins unbuffered (440 to 830 ps of slew in run 17). A BUFx12f at the pin
-  # drives the reset bypass beside it and one chain of BUFx24, a stage every 80 um, to each
-  # corner's rx test mux and partition pin and to the core mux. It is built ahead of the
-  # constraints and the extracted parasitics, on the placement estimate that insert_buffer needs.
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
-  set test_net [$block findNet test_mode]
-  if {$first_round && [llength [$test_net getITerms]] > 4} {
-    set loads {}
-    set held {}
-    foreach iterm [$test_net getITerms] {
-      set inst [$iterm getInst]
-      lappend loads [$inst getName]/[[$iterm getMTerm] getName]
-      if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
-      }
-    }
-    lassign [driver_point [lindex $loads 0]] port_x port_y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
-      -location [clear_point $port_x [expr {$port_y + 2.0}]] -buffer_name test_mode_root -net_name test_mode_root
-    set middle_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
-    set middle_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
-    set groups {}
-    foreach load $loads {
-      lassign [pin_point $load] x y
-      if {hypot($x - $port_x, $y - $port_y) < 20.0} {
-        continue
-      } elseif {abs($x - $middle_x) < 40.0 && abs($y - $middle_y) < 40.0} {
-        dict lappend groups centre $load
-      } else {
-        dict lappend groups [expr {$y > $middle_y ? "north" : "south"}]_[expr {$x > $middle_x ? "east" : "west"}] $load
-      }
-    }
-    set ::branch_cell BUFx24_ASAP7_75t_R
-    dict for {name group} $groups {
-      estimate_parasitics -placement
-      branch $group [list vertical] test_mode_$name 80.0
-    }
-    foreach inst $held {
-      $inst setDoNotTouch 1
-    }
-  }
-
-  # scan input buffers
-  # Both rates hold scan_in by case analysis, so the resizer left the BUFx2 that placement puts
-  # on each scan input, and six of them drove their long nets at up to 432 ps of slew at SS
-  # (run 20).
-  if {$first_round} {
-    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-    foreach inst [$block getInsts] {
-      if {[string match scan_in_buffer_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
-        $inst swapMaster $stronger
-      }
-    }
-  }
+  set stream [open $touched_file]
+  set listed [lsearch -all -inline -not -exact [split [string trim [read $stream]] "\n"] {}]
+  close $stream
 
   set mode $::env(REPAIR_MODE)
-  set core_clock [dict get {func_25g core_hi_clk func_10g core_lo_clk scan_shift scan_clk} $mode]
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(TOP_CONSTRAINTS)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_ROOT)/scripts/clock_branch.tcl
   set_propagated_clock [all_clocks]
   proc read_routed_parasitics {} {
     foreach corner $::env(CORNERS) {
@@ -116,93 +72,10 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
   mode_summary before
 
-  # tod register clock
-  # The tree builder hung the tod_q flops on a branch whose last buffer but one drives a long
-  # wire, so sign-off timed them 139 ps after the register that the port budget refers to at SS
-  # (run 20), past the port skew limit and the tod hold. They get a leaf of their own, fed from the
-  # tree net within 80 um whose arrival is nearest the mean top flop's less one leaf stage. A
-  # BUFx12f there gave the 48 clock pins 61.5 ps of slew at TT, over the 60 ps limit (run 20).
-  if {$first_round && [$block findInst tod_clock_leaf] ne "NULL"} {
-    utl::report "the tod registers have their leaf already"
-  } elseif {$first_round} {
-    set clock_pins {}
-    foreach bterm [$block getBTerms] {
-      if {![string match tod* [$bterm getName]]} {
-        continue
-      }
-      set waiting [list [$bterm getNet]]
-      while {[llength $waiting]} {
-        set waiting [lassign $waiting net]
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[$inst findITerm CLK] ne "NULL"} {
-            lappend clock_pins [$inst findITerm CLK]
-          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            lappend waiting [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-    }
-    set clock_pins [lsort -unique $clock_pins]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $clock_pins {
-      lassign [pin_point [[$iterm getInst] getName]/CLK] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {$sum_x / [llength $clock_pins]}]
-    set centre_y [expr {$sum_y / [llength $clock_pins]}]
-    set target [expr {[mean_clock_arrival $core_clock slow] - 40.0}]
-    set best ""
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]]} {
-        continue
-      }
-      lassign [pin_point [$inst getName]/Y] x y
-      if {abs($x - $centre_x) + abs($y - $centre_y) > 80.0} {
-        continue
-      }
-      set found [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
-      if {![dict exists $found $core_clock slow]} {
-        continue
-      }
-      set cost [expr {abs([dict get $found $core_clock slow] * 1e12 - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $inst
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 26 "no tree net with a $core_clock arrival within 80 um of the tod registers"
-    }
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] tod_clock_leaf]
-    set leaf_net [odb::dbNet_create $block tod_clock]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect [[$best findITerm Y] getNet]
-    [$leaf findITerm Y] connect $leaf_net
-    foreach iterm $clock_pins {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    lassign [clear_point $centre_x $centre_y] x y
-    $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $leaf setPlacementStatus PLACED
-    global_connect
-    utl::report [format "%d tod register clock pins on a leaf fed by %s, %.1f ps from the target" \
-      [llength $clock_pins] [$best getName] $best_cost]
-  }
-
-  # wires of the nets that the ECO made or changed
-  # The routed source's parasitics give a net that it lacks no wire at all: with them the tod
-  # leaf's clock pins read 815.6 ps at SS, and sign-off, after routing, 847.3 ps (run 20), which
-  # left 17.4 ps of setup and the tod hold to sign-off. Each net that this stage made or changed
-  # gets the wire capacitance that placement estimates for it (the leaf then reads 828.6 ps);
-  # the resizer estimates the nets that it changes in this session itself.
-  # the wire capacitance of a net as timed now, the largest over the corners
+  # wires of the nets that the pass made or changed
+  # The routed source's parasitics give a net that it lacks no wire at all: the tod leaf's clock
+  # pins read 815.6 ps at SS so, and 847.3 ps at sign-off after routing (run 20). Each such net
+  # gets the wire capacitance that placement estimates for it (828.6 ps).
   proc wire_cap {name} {
     sta::redirect_string_begin
     set failed [catch {report_net -digits 4 $name} message]
@@ -215,7 +88,6 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
     return [expr {$high ne "" ? $high : $low}]
   }
-  # Nets that the routed source annotates keep its wires; the others get the estimate.
   proc annotate_wires {names} {
     estimate_parasitics -placement
     set wire_caps {}
@@ -232,12 +104,9 @@ if {$::env(ECO_ACTION) eq "repair"} {
         incr count
       }
     }
-    utl::report "$count of [dict size $wire_caps] nets made or changed by the ECO have no routed wire and get their estimated wire capacitance"
+    utl::report "$count of [dict size $wire_caps] nets made or changed by the pass have no routed wire and get their estimated wire capacitance"
   }
-  set stream [open $touched_file]
-  set changed_nets [lsearch -all -inline -not -exact \
-    [lsort -unique [concat [split [string trim [read $stream]] "\n"] tod_clock]] {}]
-  close $stream
+  set changed_nets $listed
   annotate_wires $changed_nets
   mode_summary estimated
 
@@ -245,15 +114,13 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # A port budget counts from the register nearest the mean clock arrival. With both corners
   # loaded the constraints pick the register nearest it at every corner at once, while sign-off
   # times one corner a session and picks the register nearest that corner's mean, which launches
-  # the ports earlier where it is earlier. Hold repair took 5 ps of margin and sign-off still
-  # found the tod inputs 8.4 to 15.4 ps short in every mode (run 20). The ports' minimum input
-  # delay here is lowered by the largest such difference over the corners, so that hold is
-  # repaired against the register that sign-off will use.
+  # the ports earlier where it is earlier. Sign-off found the tod inputs 8.4 to 15.4 ps short of
+  # hold in every mode after a repair with 5 ps of margin (run 20), so the ports' minimum input
+  # delay is lowered here by the largest such difference over the corners.
   proc reference_shift {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
     set chosen [array names ::clock_arrival::chosen $name,*]
     if {![llength $chosen]} {
-      # no register of this clock at this level, so no reference pin
       return [list "" 0.0]
     }
     if {[llength $chosen] != 1} {
@@ -279,9 +146,9 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
     return [list $reference [sta::time_sta_ui $shift]]
   }
+  set core_clock [dict get {func_25g core_hi_clk func_10g core_lo_clk scan_shift scan_clk} $mode]
   set port_groups {}
   if {$mode eq "scan_shift"} {
-    # the ports that the constraints time against scan_clk in shift
     dict set port_groups scan_clk {rx_data_* rx_valid_* rx_sop_* rx_eop_* rx_err_* rx_empty_* rx_rst_n_* tod* core_rst_n scan_in*}
   } else {
     dict set port_groups $core_clock tod*
@@ -297,9 +164,73 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
   }
 
-  # slew and capacitance against the routed wires, once, with a margin for sign-off's extraction
-  set_dont_use $::env(DONT_USE_CELLS)
+  # nets of held cells
+  # The clock muxes, port buffers and partitions are dont_touch, and the resizer fails on a net
+  # whose load it cannot move (RSZ-3017 on the mux's select inverter). Their nets are held for
+  # the pass. The tree step gives them the drive they need.
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
+  utl::report "[llength $held_nets] nets of held cells are held for the pass"
+
+  # misses against the pass's bar
+  proc limit_violators {} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -max_capacitance -violators} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      utl::error FLW 30 "report_check_types: $message"
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        lappend pins $pin_name
+      }
+    }
+    return $pins
+  }
+  set setup_miss [expr {$mode ne "scan_shift" && [sta::worst_slack_cmd max] * 1e12 < $::env(ECO_SETUP_BAR)}]
+  set hold_miss [expr {[sta::worst_slack_cmd min] * 1e12 < $::env(ECO_HOLD_BAR)}]
+  set limit_pins {}
   if {$first_round} {
+    set limit_pins [limit_violators]
+  }
+  utl::report [format "%s: setup %s, hold %s, %d pins over a slew or capacitance limit" $mode \
+    [expr {$setup_miss ? "below" : "at or above"}] [expr {$hold_miss ? "below" : "at or above"}] [llength $limit_pins]]
+
+  # parasitics source of the repair
+  # Workaround for this OpenROAD release (26Q2): repair_timing treats a design whose every net is
+  # routed as having detailed-routing parasitics, and then follows each net that it changes
+  # through the global router's incremental mode, whose net map lacks nets on a routed top. The
+  # session then stopped with SIGSEGV in GlobalRouter::addDirtyNet on a VT swap and in
+  # GlobalRouter::getPinGridPositions on a buffer move (run 24). The routed-design test is
+  # answered no for the repair, so that the nets that the resizer changes get placement
+  # estimates and the others keep the routed parasitics.
+  proc placement_repair {args} {
+    rename design_is_routed eco_design_is_routed
+    proc design_is_routed {args} {
+      return 0
+    }
+    catch {repair_timing {*}$args} result options
+    rename design_is_routed ""
+    rename eco_design_is_routed design_is_routed
+    return -options $options $result
+  }
+
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # slew and capacitance against the routed wires, with a margin for sign-off's extraction
+  if {[llength $limit_pins]} {
     repair_design -slew_margin 15 -cap_margin 10 -verbose
 
     # nets that repair_design leaves over the slew limit
@@ -308,19 +239,15 @@ if {$::env(ECO_ACTION) eq "repair"} {
     # 300 ps at some corner gets a second driver, of the same cell, for the half of its loads
     # that lies farther from the first, placed at their centre.
     set_max_transition 300 [current_design]
-    sta::redirect_string_begin
-    set failed [catch {report_check_types -max_slew -violators} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-      utl::error FLW 30 "report_check_types: $message"
-    }
     set slow_nets {}
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-          dict set slow_nets [[$iterm getNet] getName] 1
-        }
+    foreach pin_name [limit_violators] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
+        dict set slow_nets [$net getName] 1
       }
     }
     set split 0
@@ -364,19 +291,51 @@ if {$::env(ECO_ACTION) eq "repair"} {
       incr split
     }
     utl::report "$split nets over 300 ps of slew got a second driver"
-    if {$split} {
-      annotate_wires $changed_nets
+    annotate_wires $changed_nets
+    set left [limit_violators]
+    if {[llength $left]} {
+      utl::warn FLW 33 "[llength $left] pins still over a slew or capacitance limit, first [lindex $left 0]"
     }
   }
 
-  if {$mode ne "scan_shift"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  } else {
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  # setup repair against the routed wires
+  # The resizer estimates every net that it changes anew from placement, a net whose load it only
+  # resized or swapped to another VT too. With a 25 ps margin the 25G round read +25.1 ps, and
+  # sign-off -18.2 ps on 11 endpoints (run 24): the worst ended at a NAND2 at the far end of a
+  # routed 57-load net. After each setup repair the nets that kept their pins take the routed
+  # parasitics again and the nets that the repair made take their estimate, and the repair runs
+  # again, up to three times, until the worst slack so read reaches the margin.
+  if {$setup_miss} {
+    for {set round 1} {$round <= 3} {incr round} {
+      placement_repair -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+      set made {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $pins_before [$net getName]]} {
+          lappend made [$net getName]
+        }
+      }
+      annotate_wires [concat $changed_nets $made]
+      mode_summary "routed wires again, round $round,"
+      if {[sta::worst_slack_cmd max] * 1e12 >= $::env(ECO_SETUP_MARGIN)} {
+        break
+      }
+    }
   }
-  source $::env(FLOW_ROOT)/scripts/boundary_hold.tcl
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  set_dont_use $::env(DONT_USE_CELLS)
+
+  # hold, with delay cells freed in shift alone
+  # A delay cell slows about 2.9 times from FF to SS and a buffer about 2 times, so a delay cell
+  # that mends FF hold on the tod inputs broke their 25G setup at SS (run 20).
+  if {$hold_miss} {
+    if {$mode eq "scan_shift"} {
+      unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    }
+    source $::env(FLOW_ROOT)/scripts/boundary_hold.tcl
+    placement_repair -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 
   # new and resized cells, and every net whose pins changed or moved
   set changed {}
@@ -418,44 +377,137 @@ if {$::env(ECO_ACTION) eq "repair"} {
   global_connect
   mode_summary after
 
+  # wires kept across VT swaps
+  # The route session takes up again every net of a changed cell. The kit's R, L and SL cells
+  # draw the same size and pin shapes, yet a VT swap of one NAND2 on a routed 57-load net had
+  # that net routed anew, and its far end reached sign-off 23 ps later than the repair had read
+  # on the old wires (-6.0 ps against +17.1 ps, run 24). A net that this round lists only for
+  # cells that it swapped to another VT in place keeps its wires.
+  proc vt_twins {old new} {
+    return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base] && [regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base] \
+      && $old_base eq $new_base}]
+  }
+  set kept 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      continue
+    }
+    set swaps 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict get $before $inst_name] eq $master} {
+        continue
+      }
+      if {[vt_twins [dict get $before $inst_name] $master] && [dict get $places $inst_name] eq [$inst getLocation]} {
+        incr swaps
+      } else {
+        incr other
+      }
+    }
+    if {$swaps && !$other} {
+      dict unset nets $name
+      incr kept
+    }
+  }
+  utl::report "$kept nets keep their wires, changed only by VT swaps in place"
+
   set stream [open $touched_file a]
   foreach name [dict keys $nets] {
     puts $stream $name
   }
   close $stream
+  set stream [open $changed_file a]
+  puts $stream "$mode [llength $changed]"
+  close $stream
   write_db $work
 } else {
-  # The touched nets lose their wires and every net gets a new guide, and the detailed router
+  # The listed nets lose their wires and every net gets a new guide, and the detailed router
   # keeps the wires that are left.
   read_db $work
   set block [ord::get_db_block]
   set stream [open $touched_file]
-  set names [lsort -unique [split [string trim [read $stream]] "\n"]]
+  set names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $stream]] "\n"] {}]]
   close $stream
   set count 0
+  set listed {}
   foreach name $names {
+    dict set listed $name 1
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  utl::report "[llength $names] nets touched, $count of them still wired before this session"
-  # The full route: the detailed router of this release (26Q2) stopped the incremental route of
-  # the release layout's first pass with DRT-1231 on a pin of an untouched flop whose net it had
-  # ripped up, although pin access had found points for every pin. The make rule then runs this
-  # session again with ECO_FULL_ROUTE=1, and every net is routed anew from the new guides, as the
-  # base layout's detailed route was.
-  if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1} {
-    set count 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
+  utl::report "[llength $names] nets to route again, $count of them still wired before this session"
+  # untouched nets whose wires are cut inside their own pins
+  # The detailed router cuts a wire where it crosses a worker boundary, and in the base route
+  # some cuts fall inside the long M2 pins of flops (SE, SI, D), with the pin's access point on
+  # the other side. When a later worker on the far side has markers, the router takes the pin
+  # in through the cut, finds none of its access points in the worker and stops with DRT-1231.
+  # These nets lose their wires too and are routed again with the touched ones.
+  set cut_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $listed [$net getName]]} {
+      continue
+    }
+    set ends {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $previous ne $point} {
+          set direction [expr {[lindex $previous 1] == [lindex $point 1] ? "horizontal" : "vertical"}]
+          set layer [[$decoder getLayer] getName]
+          dict lappend ends [list $layer {*}$previous] $direction
+          dict lappend ends [list $layer {*}$point] $direction
+        }
+        set previous $point
+      } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                || $op == $odb::dbWireDecoder_SHORT} {
+        set previous ""
       }
     }
-    utl::report "full route: the wires of $count more nets removed"
+    $decoder -delete
+    set cuts {}
+    dict for {end directions} $ends {
+      if {[llength $directions] > 1 && [llength [lsort -unique $directions]] == 1} {
+        lappend cuts [list {*}$end [lindex $directions 0]]
+      }
+    }
+    if {![llength $cuts]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        foreach cut $cuts {
+          lassign $cut cut_layer x y direction
+          if {$cut_layer ne [$layer getName]} {
+            continue
+          }
+          if {$direction eq "horizontal"} {
+            set inside [expr {[$rect xMin] < $x && $x < [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]}]
+          } else {
+            set inside [expr {[$rect yMin] < $y && $y < [$rect yMax] && [$rect xMin] <= $x && $x <= [$rect xMax]}]
+          }
+          if {$inside} {
+            utl::report "wire of [$net getName] cut at ($x, $y) on $cut_layer inside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            dict set cut_nets [$net getName] 1
+          }
+        }
+      }
+    }
   }
+  foreach name [dict keys $cut_nets] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::report "[dict size $cut_nets] untouched nets with a wire cut inside their own pin lose their wires"
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   global_connect
@@ -472,7 +524,7 @@ if {$::env(ECO_ACTION) eq "repair"} {
   global_connect
   check_placement
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  # the flow's constraints as the source layout kept them (a pass of this stage keeps 6_1_fill.sdc)
+  # the flow's constraints as the source layout kept them (a pass keeps 6_1_fill.sdc)
   set source_sdc [file rootname $::env(ECO_SOURCE)].sdc
   if {![file exists $source_sdc]} {
     set source_sdc [file join [file dirname $::env(ECO_SOURCE)] 6_1_fill.sdc]
