@@ -38,7 +38,7 @@ rm -rf "$out"
 mkdir -p "$out"
 [[ -z $plant || -f $plant ]] || { echo "FLAT TIMING FAIL: no file $plant"; exit 1; }
 
-# the shift exception on the receive reset rests on this proof
+# the receive reset's shift exception, here and in the partition's constraints, rests on this proof
 checks/reset_bypass.sh > "$out/reset_bypass.log" 2>&1 ||
   { tail -3 "$out/reset_bypass.log"; echo "FLAT TIMING FAIL: reset bypass proof"; exit 1; }
 

@@ -235,9 +235,10 @@ if {[catch {
     }
   }
   # receive reset in shift
-  # The partition gives rx_rst_n no hold check. In shift test_mode passes it around both
-  # synchronizer stages (checks/reset_bypass.sh proves the output equal to the input whatever the
-  # flops hold), so their removal decides nothing there.
+  # In shift test_mode passes rx_rst_n around both synchronizer stages (checks/reset_bypass.sh
+  # proves the output equal to the input whatever the flops hold), so their removal decides
+  # nothing there. The partition's shift constraints take the same exception and time every
+  # other path from rx_rst_n for hold, so the two must change together.
   if {$mode eq "scan_shift"} {
     set_false_path -hold -from [get_ports rx_rst_n_*] \
       -to [get_pins {u_port*/u_rx_fifo.u_rx_reset*.u_first/SETN u_port*/u_rx_fifo.u_rx_reset*.u_second/RESETN}]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # In test mode the reset synchronizer's output must equal its input whatever its flops hold,
-# since flat timing gives the synchronizer flops no removal check in shift for that reason.
+# since the partition's shift constraints and flat timing give the synchronizer flops no removal
+# check for that reason.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}

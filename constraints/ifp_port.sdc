@@ -111,20 +111,28 @@ if {$scan_en_free} {
 
 # receive reset
 # rx_rst_n comes straight from the MAC and is asserted asynchronously in both
-# domains. It gets the partition's 35% of the core_hi period up to its
-# synchronizers and no hold check.
+# domains. In both rates it gets the partition's 35% of the core_hi period up
+# to its synchronizers and no hold check.
 if {$mode eq "scan_shift"} {
-  # The tester holds rx_rst_n inactive through shift, where test_mode takes it
-  # past the synchronizers to every receive reset and clock-gate enable. It is
-  # bounded at one core_hi period, the longest bound sign-off accepts, against
-  # the top's 7 ns budget for it on scan_clk.
-  set_max_delay -ignore_clock_latency 853.333 -from [get_ports rx_rst_n]
+  # In shift test_mode takes rx_rst_n past the synchronizers to every receive
+  # reset and clock-gate enable, and the top times it on scan_clk like every
+  # other input, hold included. It counts from core_clk, whose pin the top's
+  # core tree drives, so its paths into the receive domain take the window
+  # between the two clocks. A maximum delay from the port would also count the
+  # input delay, so the budget alone bounds it here.
+  set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] [get_ports rx_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports rx_rst_n]
+  # Removal at the synchronizer flops decides nothing in shift, since test_mode
+  # passes rx_rst_n around both stages whatever they hold, as the reset bypass
+  # proof (checks/reset_bypass.sh) shows.
+  set_false_path -hold -from [get_ports rx_rst_n] \
+    -to [get_pins {u_rx_fifo.u_rx_reset*.u_first/SETN u_rx_fifo.u_rx_reset*.u_second/RESETN}]
 } else {
   # asynchronous reset, 35% of core_hi
   set_max_delay -ignore_clock_latency 298.667 -from [get_ports rx_rst_n]
+  # asynchronous assertion, no hold check
+  set_false_path -hold -from [get_ports rx_rst_n]
 }
-# asynchronous assertion, no hold check
-set_false_path -hold -from [get_ports rx_rst_n]
 
 # rx and core crossings
 if {$mode ne "scan_shift"} {

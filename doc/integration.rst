@@ -89,7 +89,13 @@ each output is loaded with 10 fF.
      -
      - 3.0 ns each way
    * - west, south
-     - ``rx_rst_n_P``, ``core_rst_n``, ``core_clk_sel``
+     - ``rx_rst_n_P``, ``core_rst_n``
+     - asynchronous, ``scan_clk`` in shift
+     - bounded by a maximum delay of 0.853 ns
+     - as 25G
+     - input 3.0 ns
+   * - south
+     - ``core_clk_sel``
      - asynchronous
      - bounded by a maximum delay of 0.853 ns
      - as 25G
@@ -603,11 +609,14 @@ Known limits
 - Release 1.0 is signed off at both levels (run 24; see the README for its
   commit and verdicts). The hand-off views come from its layout. The top's
   setup margin is thin: +10.4 ps at 25G, SS, and hold +5.7 ps at FF.
-- The receive resets reach the partitions through two hold cells each at the top
-  (about 60 ps at FF), because the partition takes no hold check from
-  ``rx_rst_n`` and its timing view has none, while the top's shift constraints
-  time it. The tester must hold each ``rx_rst_n_P`` steady through shift, as the
-  partition's constraints assume.
+- In ``scan_shift`` both levels time hold from the receive resets. The
+  partition counts ``rx_rst_n`` from ``core_clk`` with a minimum delay of 0,
+  and its ``scan_shift`` views carry the check. The views that the top's flow
+  and sign-off read are written in the flow's own mode, where ``test_mode`` is
+  low and ``rx_rst_n`` reaches only its synchronizers, so they carry none. On
+  the release layout the receive resets therefore still reach the partitions
+  through two hold cells each at the top (about 60 ps at FF), and flat timing
+  checks these paths.
 - The SRAM Liberty views are typical only and carry a 10% derate, so every
   timing, power and IR-drop figure that rests on them is an estimate. The kit's
   register-file model has the wrong ports, and simulation uses a model with the

@@ -159,6 +159,12 @@ asynchronous, and a switch is made only with traffic quiesced, as the integratio
 
 In ``scan_shift`` both clock ports of a partition carry ``scan_clk`` and are
 timed as one clock, so the asynchronous rx-to-core paths are checked for hold.
+The resets are timed in shift like any other input of ``scan_clk``, hold
+included, because ``test_mode`` passes them around their synchronizers to the
+flops of their domains. Inside a partition ``rx_rst_n`` counts from
+``core_clk``, which the top's core tree drives, and its synchronizer flops
+take no removal check, since their state does not reach the bypass output in
+test mode.
 
 
 Resets

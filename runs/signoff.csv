@@ -5,7 +5,7 @@ ifp_port,bench_latency_spread_cycles,1
 ifp_port,cell_area_um2,2303.06
 ifp_port,core_area_um2,3415.45
 ifp_port,die_area_um2,3529.29
-ifp_port,excepted_endpoints,410
+ifp_port,excepted_endpoints,368
 ifp_port,exceptions,9
 ifp_port,hold_slack_ns,0.006207
 ifp_port,max_delays_ns,1.152
