@@ -236,6 +236,15 @@ typical-only SRAM views and are estimates.
      - 0 (ECO routes)
      - 0 router violations, DRC deck passed
      - 8,082.8 um\ :sup:`2` of cells; clock slew 49.2 ps at TT; port skew 30.5 ps
+   * - 25
+     - ifp_port, shift hold round and views again on run 23's layout with ``rx_rst_n`` timed for hold in shift; sign-off timing and crossings
+     - 9eab4e3
+     - +18.4 (sign-off)
+     - 0
+     - +6.2 (FF); ``rx_rst_n`` in shift +7.1 (FF)
+     -
+     -
+     - no cell added
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -244,4 +253,4 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
 ``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
 ``17_top_tree_balance.rst``, ``18_release_layout.rst``,
-``19_third_eco_pass.rst``.
+``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``.

@@ -142,9 +142,9 @@ records are in `build/stamps/`, and removing one makes its stage run again.
 - With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
 - The ECO stage times the nets it makes on a placement estimate until they are routed. After the first pass of run 21 sign-off found 14 ps of setup and 10 ps of hold that the stage had counted as met, so `make` runs a second pass on the first pass's routed layout, and since run 24 a third (`flow/scripts/eco_top_last.tcl`). The resizer of this OpenROAD release (26Q2) estimates anew from placement every net that it changes, one whose load it only swapped to another VT too, and its repair command switches to the global router's incremental mode on a fully routed design, where the router's net map lacked nets and the session crashed (SIGSEGV in `GlobalRouter::addDirtyNet` and `getPinGridPositions`, run 24). The third pass therefore hides the routed state from each repair, reads the routed wires again after each setup repair and repairs up to three times, repairs to a 25 ps setup margin, and keeps the wires of nets changed only by VT swaps in place. The cause inside the global router was not found.
 - The MAC clocks of `u_port1` and `u_port2` cross about 205 um from the west pins and reach their flops 297.8 and 302.6 ps after their ports, flat at SS (runs 23 and 24), within the 350 ps target by 47 ps; ports 0 and 3 take 197.9 ps.
-- The partition takes no hold check from `rx_rst_n` (the tester holds it steady through shift), so its timing view has none, while the top's shift constraints time hold from `rx_rst_n_0` to `rx_rst_n_3` like every other input. Flat timing of run 23 found that hold at FF 35.3 ps short past the partition pin, where the top's repair could not see it. The third ECO pass puts an HB4xp67 and an HB3xp67 ahead of each partition's `rx_rst_n` pin, sized from the library's tables rather than by a repair, and flat timing of run 24 reads +26.3 ps across the boundaries in shift at FF. The two levels' constraints still differ on this hold check.
+- Since run 25 the partition times hold from `rx_rst_n` in `scan_shift`, against `core_clk` with a minimum input delay of 0, as the top times `rx_rst_n_0` to `rx_rst_n_3` on `scan_clk` (+7.1 ps at FF inside the partition, no cell added). Its `scan_shift` views carry the check, but the views that the top's flow and sign-off read are written in the flow's own mode, where `test_mode` is low, and carry none, so the top's repair still cannot see that hold past the partition pin. Flat timing of run 23 found it 35.3 ps short at FF. The third ECO pass puts an HB4xp67 and an HB3xp67 ahead of each partition's `rx_rst_n` pin, sized from the library's tables rather than by a repair, and flat timing of run 24 reads +26.3 ps across the boundaries in shift at FF. Read with the partition's `scan_shift` FF view, the top of run 23 shows -30.8 ps at `u_port3` and -23.3 ps at `u_port0` with the repair's boundary margins, so a repair in the top's shift sessions that reads that view would see these paths itself.
 - Flat timing times the port budgets against the reference registers that the top's sign-off chose, read from its effective constraints, so it needs a sign-off run of the same layout first.
-- Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
+- Flat timing applies the partitions' own crossing bounds (rx_clk to core_clk and back, no hold) and their receive reset's shift exception at the synchronizers by itself, since the top's constraints do not reach inside the partitions. A change to those bounds must be made in both places.
 - Eight mutants survive the mutant check, within its bar, and none of them changes an outcome that the interface fixes. At the partition, a lost abort term would let the errored word that closes a frame cut by a receive reset take a start marker from the FIFO entry under the reader. A MAC presents a frame's words in consecutive receive cycles, so that entry already holds the frame's next word when the reset stops the reader, about three core cycles after it falls.
 - Four of the top's survivors change nothing at the ports. The FDB clear visits its rows in another order, which the interface leaves free, and the merge clears one bit of its response vector in cycles without a response. The aging scanner makes one more probe as it stops, and its times are reloaded before a restart uses them. The FDB banks read an unused row when idle.
 - Three more of the top's survivors move work only within the windows that the interface allows. A stream-filter write may take the issue stage at once rather than in a free cycle or after 12, which delays one lookup by a cycle at most, and the FDB arbiter may start its rotation only at ports 0 and 1, which still serves four lookups on one bank in four cycles. The request-queue head mutant needs a request to wait the full 8 cycles in its queue, which only a forced stream-filter write in a round of four requests can cause, and a write from a configuration frame on port 0 always finds the free cycle that port 0's own 16-word frame leaves.
