@@ -387,6 +387,7 @@ foreach round {1 2} {
   set stage [expr {$tod_arrival - $arrival}]
 }
 global_connect
+estimate_parasitics -placement
 utl::report [format "%d tod register clock pins on a leaf fed by %s, at %.1f ps against the mean top flop's %.1f ps" \
   [llength $::tod_clock_pins] [$inst getName] $tod_arrival $flop_mean]
 
