@@ -611,8 +611,12 @@ SLVT twins by the tree step for the same reason. The padding that balances the
 trees stays RVT (BUFx2).
 
 Each PLL port meets a matched buffer (BUFx4f) beside its pin, and a matched
-chain of BUFx24 carries it to the mux at the die centre, ahead of both its gate
-and its enable flops, so that both PLL inputs see the same cells. The mux
+chain of BUFx24, a stage every 60 um at most, carries it to the mux at the die
+centre, ahead of both its gate and its enable flops, so that both PLL inputs
+see the same cells. With a stage every 100 um the last 85 um drove the mux's
+flops and gate at 61.1 ps of clock slew at TT (run 23). The rate select runs
+from its port buffer to the mux in a chain of BUFx6f, a stage every 80 um, held
+from the resizer like the mux cells that it drives. The mux
 output's net is the root of the register tree, which the tree builder builds
 for the top's flops with a BUFx24 at its root and BUFx12f below it. A trial on the placed top of run 14 put
 the top flops at a mean of 548 ps with BUFx12f below the root, against 588 ps
@@ -642,6 +646,14 @@ mean top flop, so that the SRAM's clock comes about 60 ps ahead of the top
 flops. This relieves the hold of its inputs. An SRAM clock pin is 25 fF, and
 hung on the tree directly, two of them slowed one branch so much that its
 flops came up to 100 ps after the rest (run 21).
+
+The 48 ``tod`` registers are taken off the tree before it is built and get a
+leaf of their own, an LVT BUFx24 at their centre, fed from the tree net within
+80 um whose arrival lies one leaf stage ahead of the mean top flop. Left to the
+tree builder, they hung on a branch whose last buffer but one drove a long wire
+and came 139 ps after the port budget's reference register at sign-off
+(run 20). The LVT leaf lies between its RVT twin, which put them past the port
+skew limit, and its SLVT twin, which left 1.6 ps of their hold (run 24).
 
 .. list-table::
    :header-rows: 1
@@ -697,14 +709,22 @@ because its setup is the tightest. Hold in both rates is repaired with buffers,
 not delay cells. A delay cell slows about 2.9 times from FF to SS against 2
 times for a buffer, and on the ``tod`` inputs, whose budget leaves about 280 ps
 at SS for a path that needs about 95 ps at FF, delay cells could not meet both.
-The routed top then goes through an ECO stage with the same order and its
-extracted parasitics, and only the nets whose pins changed are routed again.
-The stage runs twice: the second pass starts from the first one's routed
-layout, because until they are routed the nets that a pass makes are timed on
-an estimate, which left 9 ps of setup and 5 ps of hold to the first pass
-(run 21). Hold at the ports is repaired against the reference register that
-sign-off picks one corner at a time, and a net that repair leaves over 300 ps
-of slew gets a second driver for its far loads.
+The routed top then goes through an ECO stage in passes, each with the same
+order of modes and the extracted parasitics of the last routed layout, and only
+the nets whose pins changed are routed again. A pass repairs a mode only where
+it reads under 15 ps of setup or 3 ps of hold, or where a pin breaks a slew or
+capacitance limit, and then repairs to 25 ps of setup and 5 ps of hold.
+Sign-off's extraction read 16 to 18 ps less setup than the ECO's own estimate
+on the release layout (run 24). The next pass starts from the routed result,
+because until they are routed the nets that a pass makes are timed on an
+estimate. The stage ends when a pass finds nothing to repair, after three
+passes at most. Hold at the ports is repaired against the reference register
+that sign-off picks one corner at a time, and a net that repair leaves over
+300 ps of slew gets a second driver for its far loads. After each setup repair
+the nets that kept their pins take their routed parasitics again, and a net
+changed only by VT swaps in place keeps its wires. The cells that the floorplan
+and the tree step hold (clock muxes and port buffers) and their nets
+are left alone.
 
 Every hold repair also takes a margin on the paths across the partition
 boundaries. A partition's Liberty view has one clock-to-output arc, its late
@@ -744,8 +764,9 @@ chain lengths follow from the flop counts measured at the first synthesis.
 
 Every mode holds ``test_mode`` by case analysis, so the resizer never buffers
 its net, which spans about 450 um to the five clock muxes and the four
-partition pins. The ECO stage gives it a BUFx12f at the pin and a chain of
-BUFx24, one every 80 um, to each group of loads.
+partition pins. The tree step gives it a BUFx12f at the pin and a chain of
+BUFx24, one every 80 um, to each group of loads, and gives each scan input's
+port buffer a BUFx6f, since both rates hold ``scan_in`` by case analysis too.
 
 
 Derivation of sizes and margins

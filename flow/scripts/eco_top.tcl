@@ -1,15 +1,20 @@
-# An ECO pass on the routed top, run by the make rule of oita_ifp.eco in sessions:
-#   repair, one session a mode (func_10g, scan_shift, func_25g) with the other modes' edits kept:
-#     the routed source's parasitics, with estimated wires for the nets that this pass made,
-#     the port hold reference of sign-off, slew and capacitance repair in the first session,
-#     a second driver on data nets still over 300 ps of slew, setup repair read again against
-#     the routed wires, hold repair, legalization of the changed cells alone, and the list of
-#     nets to route again, less those changed only by VT swaps in place;
-#   route, one session: the listed nets are routed again and every other wire is kept.
-# A session repairs only where its mode misses the pass's bar or, in the first session, where a
-# pin breaks a slew or capacitance limit, so that a pass on a layout that meets them changes
-# nothing and ends the stage. Cells held by the floorplan and the tree step (dont_touch), and
-# their nets, are left to those stages.
+# An ECO pass on the routed top, in the sessions that the make rule of oita_ifp.eco runs.
+# Each repair session takes one mode (func_10g, then scan_shift, then func_25g) and keeps the
+# edits of the sessions before it. Its steps are these.
+#   1. The routed source's parasitics are read, and the nets that this pass made get estimates.
+#   2. Port hold counts from sign-off's reference register.
+#   3. The nets of held cells are held.
+#   4. In the first session only, slew and capacitance are repaired, and a data net still over
+#      300 ps of slew gets a second driver.
+#   5. Setup is repaired, with the routed wires read again after each repair.
+#   6. Hold is repaired.
+#   7. The changed cells alone are legalized.
+#   8. The nets to route again are listed, less those changed only by VT swaps in place.
+# A session repairs only where its mode reads under the pass's bar, or, in the first session,
+# where a pin breaks a slew or capacitance limit, so a pass on a layout that meets them changes
+# nothing and ends the stage. The route session takes the wires off the listed nets and off the
+# untouched nets that the base route cut inside their own pins, and routes them again, keeping
+# every other wire.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -165,7 +170,7 @@ if {$::env(ECO_ACTION) eq "repair"} {
   }
 
   # nets of held cells
-  # The clock muxes, port buffers and partitions are dont_touch, and the resizer fails on a net
+  # The clock muxes and port buffers are dont_touch, and the resizer fails on a net
   # whose load it cannot move (RSZ-3017 on the mux's select inverter). Their nets are held for
   # the pass. The tree step gives them the drive they need.
   set held_nets {}
@@ -232,6 +237,10 @@ if {$::env(ECO_ACTION) eq "repair"} {
   # slew and capacitance against the routed wires, with a margin for sign-off's extraction
   if {[llength $limit_pins]} {
     repair_design -slew_margin 15 -cap_margin 10 -verbose
+    set left [limit_violators]
+    if {[llength $left]} {
+      utl::warn FLW 33 "[llength $left] pins still over a slew or capacitance limit, first [lindex $left 0]"
+    }
 
     # nets that repair_design leaves over the slew limit
     # A BUFx24 with 70 loads gave them up to 342 ps of slew at FF after the ECO stages of runs
@@ -292,10 +301,6 @@ if {$::env(ECO_ACTION) eq "repair"} {
     }
     utl::report "$split nets over 300 ps of slew got a second driver"
     annotate_wires $changed_nets
-    set left [limit_violators]
-    if {[llength $left]} {
-      utl::warn FLW 33 "[llength $left] pins still over a slew or capacitance limit, first [lindex $left 0]"
-    }
   }
 
   # setup repair against the routed wires
