@@ -245,6 +245,15 @@ typical-only SRAM views and are estimates.
      -
      -
      - no cell added
+   * - 26
+     - oita_ifp, placement at two new paths with each set of partition views; tree step and ECO sessions on run 23's layout; ECO route of run 23's first pass with the cut nets taken up
+     - 79284b1, 3c8fe30, ffbf638
+     - +0.6 (tree step, estimate)
+     - 0
+     - +7.1 (tree step, estimate)
+     -
+     - 0 router violations (route of run 23's first pass)
+     - 631,544 um of wire (that route)
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -253,4 +262,4 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
 ``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
 ``17_top_tree_balance.rst``, ``18_release_layout.rst``,
-``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``.
+``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``, ``21_rebuild.rst``.
