@@ -117,16 +117,15 @@ sends as ``rx_clk_P`` must therefore hold the data for the rx insertion delay
 after that edge at the pin.
 
 The figures below are measured by flat timing (``checks/flat_timing.sh``) on
-the routed top of run 24 (the release layout, after its third ECO pass and the tod leaf
-stage, layout stages of 3260556), with both levels' netlists and sign-off parasitics in one
-session.
+the routed top of release 1.0.1 (run 27, ffbf638), with both levels' netlists
+and sign-off parasitics in one session.
 Each gives the earliest and the latest clock arrival, late and rising, at the
 registers that a group of ports reaches through logic alone, from the clock's
 own pin: the capturing registers of an input group, the launching registers of
 an output group. The figures rest on the typical-only SRAM views only where a
 tree passes beside them, but like every figure of the top they are estimates.
-The core clocks reach the mux output 187.0 ps (25G) and 186.3 ps (10G) after
-their pins at SS, and 120.1 and 119.0 ps at FF. Each port budget counts from
+The core clocks reach the mux output 189.7 ps (25G) and 197.0 ps (10G) after
+their pins at SS, and 122.9 and 127.1 ps at FF. Each port budget counts from
 the clock pin of the register named by ``-reference_pin`` in the hand-off SDC
 of its mode.
 
@@ -141,35 +140,35 @@ of its mode.
      - 10G, FF
    * - east, ``tx_*`` (300 registers), from ``core_hi_clk`` (25G) or
        ``core_lo_clk`` (10G)
-     - 491.1 to 548.0 ps
-     - 340.0 to 373.4 ps
-     - 490.4 to 547.3 ps
-     - 338.9 to 372.3 ps
+     - 490.7 to 564.0 ps
+     - 340.2 to 387.7 ps
+     - 498.0 to 571.3 ps
+     - 344.4 to 391.9 ps
    * - north, ``tod`` (48 registers), from the same core clock
-     - 537.0 to 546.4 ps
-     - 335.0 to 344.4 ps
-     - 536.3 to 545.7 ps
-     - 333.9 to 343.3 ps
+     - 518.7 to 528.8 ps
+     - 326.1 to 336.5 ps
+     - 526.0 to 536.1 ps
+     - 330.3 to 340.7 ps
    * - west, port 0 (576 registers), from ``rx_clk_0``
-     - 93.0 to 197.9 ps
-     - 58.4 to 123.2 ps
-     - 93.0 to 197.9 ps
-     - 58.4 to 123.2 ps
+     - 92.9 to 197.7 ps
+     - 58.3 to 123.2 ps
+     - 92.9 to 197.7 ps
+     - 58.3 to 123.2 ps
    * - west, port 1, from ``rx_clk_1``
-     - 192.9 to 297.8 ps
-     - 132.9 to 197.7 ps
-     - 192.9 to 297.8 ps
-     - 132.9 to 197.7 ps
+     - 187.8 to 292.6 ps
+     - 128.4 to 193.2 ps
+     - 187.8 to 292.6 ps
+     - 128.4 to 193.2 ps
    * - west, port 2, from ``rx_clk_2``
-     - 197.8 to 302.6 ps
-     - 136.8 to 201.6 ps
-     - 197.8 to 302.6 ps
-     - 136.8 to 201.6 ps
+     - 205.8 to 310.7 ps
+     - 144.1 to 208.9 ps
+     - 205.8 to 310.7 ps
+     - 144.1 to 208.9 ps
    * - west, port 3, from ``rx_clk_3``
-     - 93.0 to 197.8 ps
-     - 58.4 to 123.2 ps
-     - 93.0 to 197.8 ps
-     - 58.4 to 123.2 ps
+     - 93.4 to 198.3 ps
+     - 58.7 to 123.5 ps
+     - 93.4 to 198.3 ps
+     - 58.7 to 123.5 ps
 
 The west spread within a port is the receive FIFO: its entry registers sit
 behind a clock gate and more buffers, about 105 ps at SS after the registers
@@ -186,29 +185,29 @@ at these times (latest first load, core clock / rx clock):
      - 10G, SS
      - 10G, FF
    * - ``u_port0`` ``core_clk`` / ``rx_clk``
-     - 329.4 / 37.9 ps
-     - 234.0 / 22.7 ps
-     - 328.6 / 37.9 ps
-     - 232.9 / 22.7 ps
+     - 329.6 / 37.9 ps
+     - 235.0 / 22.7 ps
+     - 336.9 / 37.9 ps
+     - 239.2 / 22.7 ps
    * - ``u_port1``
-     - 305.6 / 137.5 ps
-     - 213.1 / 97.1 ps
-     - 304.9 / 137.5 ps
-     - 212.0 / 97.1 ps
+     - 305.2 / 132.3 ps
+     - 213.3 / 92.6 ps
+     - 312.5 / 132.3 ps
+     - 217.5 / 92.6 ps
    * - ``u_port2``
-     - 316.6 / 141.8 ps
-     - 222.6 / 100.7 ps
-     - 315.8 / 141.8 ps
-     - 221.5 / 100.7 ps
+     - 310.9 / 150.2 ps
+     - 218.2 / 108.3 ps
+     - 318.2 / 150.2 ps
+     - 222.4 / 108.3 ps
    * - ``u_port3``
-     - 357.8 / 38.2 ps
-     - 241.7 / 23.0 ps
-     - 357.0 / 38.2 ps
-     - 240.6 / 23.0 ps
+     - 372.9 / 38.4 ps
+     - 255.6 / 23.0 ps
+     - 380.2 / 38.4 ps
+     - 259.8 / 23.0 ps
 
 The rx clocks of ports 1 and 2 cross about 205 um from their west pins to
 their partitions, and reach their registers within the specification's 350 ps
-of rx insertion by 47 ps (302.6 ps at SS for port 2).
+of rx insertion by 39 ps (310.7 ps at SS for port 2).
 
 
 Power-up and configuration
@@ -530,17 +529,17 @@ drops add.
      - Measured
    * - total power of the block, ``func_25g``
      -
-     - 106.0 mW at SS (run 24, sign-off of the release layout, estimate), of
+     - 106.0 mW at SS (run 27, sign-off of release 1.0.1, estimate), of
        which 83.2 mW in the macros (the twelve SRAMs and the four partitions)
    * - total power of the block, ``func_10g``
      -
      - not measured
    * - static IR drop inside a partition
      - 1% of each rail
-     - 0.34% on VDD, 0.41% on VSS (run 24, targets script)
+     - 0.34% on VDD, 0.41% on VSS (run 27, targets script)
    * - static IR drop in the top
      - 2% of each rail
-     - 0.77% on VDD, 0.80% on VSS (run 24, targets script, estimate)
+     - 0.77% on VDD, 0.80% on VSS (run 27, targets script, estimate)
 
 
 Hand-off views
@@ -606,25 +605,24 @@ serves every timing corner.
 Known limits
 ============
 
-- Release 1.0 is signed off at both levels (run 24; see the README for its
-  commit and verdicts). The hand-off views come from its layout. The top's
-  setup margin is thin: +10.4 ps at 25G, SS, and hold +5.7 ps at FF.
+- Release 1.0.1 is signed off at both levels (run 27; see the README for its
+  commit and verdicts), and the hand-off views come from its layout. Its top
+  meets 25G setup by +25.3 ps at SS and hold by +5.8 ps at FF, and flat timing
+  across both levels by +8.4 ps of setup.
 - In ``scan_shift`` both levels time hold from the receive resets. The
   partition counts ``rx_rst_n`` from ``core_clk`` with a minimum delay of 0,
-  and its ``scan_shift`` views carry the check. The views that the top's flow
-  and sign-off read are written in the flow's own mode, where ``test_mode`` is
-  low and ``rx_rst_n`` reaches only its synchronizers, so they carry none. On
-  the release layout the receive resets therefore still reach the partitions
-  through two hold cells each at the top (about 60 ps at FF), and flat timing
-  checks these paths.
+  and only its ``scan_shift`` views carry that check. The top's repair reads
+  them in shift, while the top's sign-off reads the flow-mode views in every
+  mode, so flat timing is the check of these paths (+24.6 ps across the
+  boundaries at FF on run 27).
 - The SRAM Liberty views are typical only and carry a 10% derate, so every
   timing, power and IR-drop figure that rests on them is an estimate. The kit's
   register-file model has the wrong ports, and simulation uses a model with the
   macro's name and pins instead.
-- On the routed top of run 24 the core tree reaches its flops up to 375.5 ps
-  after the mux at SS (limit 595 ps), with 81.5 ps of skew across the
+- On the routed top of run 27 the core tree reaches its flops up to 388.5 ps
+  after the mux at SS (limit 595 ps), with 97.6 ps of skew across the
   hierarchy (limit 100 ps), and the rx clocks of ports 1 and 2 reach theirs
-  297.8 and 302.6 ps after their pins (limit 350 ps).
+  292.6 and 310.7 ps after their pins (limit 350 ps).
 - The host cannot read the tables back. A command that arrives during a clear
   is discarded without notice.
 - The learning queue drops requests when it is full, the higher ports first,

@@ -254,6 +254,15 @@ typical-only SRAM views and are estimates.
      -
      - 0 router violations (route of run 23's first pass)
      - 631,544 um of wire (that route)
+   * - 27
+     - both levels, one ``make -j2 signoff`` from an empty build folder (release 1.0.1): SIGNOFF PASS at both levels, every own check passes
+     - ffbf638
+     - +25.3 (sign-off); flat +8.4
+     - 0
+     - +5.8 (FF); shift FF across boundaries +24.6 flat
+     - 0 (extra rounds)
+     - 0 router violations, DRC deck passed
+     - 8,035.2 um\ :sup:`2` of cells; 631,388 um of wire; flat core skew 97.6 ps
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -262,4 +271,5 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``11_partition_signed_off.rst``, ``12_top_routed.rst``, ``13_top_floorplan.rst``,
 ``14_top_clock_tree.rst``, ``15_top_closure.rst``, ``16_top_eco_passes.rst``,
 ``17_top_tree_balance.rst``, ``18_release_layout.rst``,
-``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``, ``21_rebuild.rst``.
+``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``, ``21_rebuild.rst``,
+``22_release_1_0_1.rst``.
