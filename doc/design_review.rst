@@ -45,7 +45,9 @@ the project's own scripts and the sign-off command.
      - serious
      - The pipelined engine of R1 with its row hold, an 8-entry learning queue
        that drops the newest request when full, and learning only from frames
-       that ended without error.
+       that ended without error. Learns of one row still take 6 cycles each,
+       so many stations on one row can overflow the queue. The interface
+       allows the drop, and the station's next frame learns it again.
      - ``+test=fdb``, learning at line rate on all four ports with two new
        stations into one row, and the table compared against the reference
        model

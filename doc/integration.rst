@@ -626,8 +626,13 @@ Known limits
   292.6 and 310.7 ps after their pins (limit 350 ps).
 - The host cannot read the tables back. A command that arrives during a clear
   is discarded without notice.
-- The learning queue drops requests when it is full, the higher ports first,
-  and learning is ignored while forwarding is disabled or a clear runs.
+- Learns of one FDB row are written at most one every 6 core cycles. When
+  learns of one row arrive faster, for example four ports each learning a
+  station of that row with every minimum frame at the rated load, the 8-entry
+  learning queue fills and drops the rest, within a cycle the higher ports
+  first. A learn with seven of its row queued ahead is written up to 82 core
+  cycles after its end-of-frame request, against 40 when the rows differ.
+  Learning is also ignored while forwarding is disabled or a clear runs.
 - Aging follows its step exactly only for a step of 2 core cycles or more on an
   idle bank, and of 8 core cycles or more at full load. Under heavier load the
   visits run late, so stations live longer than programmed.

@@ -104,7 +104,8 @@ clock, ``core_hi_clk`` at 25G or ``core_lo_clk`` at 10G.
      - in
      - 48
      - core
-     - time of day in nanoseconds
+     - time of day in nanoseconds, which may step (*Oita-IFP specification*,
+       section Time of day)
    * - ``core_hi_clk``
      - in
      - 1
@@ -163,14 +164,20 @@ A MAC presents one 64-bit word per ``rx_clk_P`` cycle with ``rx_valid_P``
 asserted, in consecutive cycles from ``rx_sop_P`` to ``rx_eop_P``, and may pause
 only between frames. A pause inside a frame is outside this interface, because a
 frame whose third word comes more than about 25 core cycles after its first
-misses its lookup window and leaves with a late descriptor. Byte 0 of a word (first on the wire) is in bits 63:56 and byte 7 in
-bits 7:0. The frame length counts every byte from DA to FCS and must be at most
-16,383. There is no backpressure.
+misses its lookup window and leaves with a late descriptor. Byte 0 of a word
+(first on the wire) is in bits 63:56 and byte 7 in bits 7:0. The frame length
+counts every byte from DA to FCS and must be at most 16,383. There is no
+backpressure.
+
+``rx_clk_P`` may run at up to half the core clock, which the rated load of one
+minimum frame every 16 core cycles needs. A faster clock can fill the FIFO.
 
 When a receive FIFO fills, the rest of the frame is cut. The FIFO takes one more
 word, marked as the last and errored, and then drops words until the next start
 of frame. The cut frame leaves the east edge with ``tx_eop_P`` on that word and
 status error set. The data and ``tx_empty_P`` of that word are not specified.
+A frame that starts while the FIFO is still full is lost whole or cut to one
+errored word.
 
 East edge
 ---------
@@ -183,9 +190,10 @@ Otherwise ``tx_empty_P`` = ``rx_empty_P``.
 Every word leaves the east edge exactly 32 core cycles after it left the receive
 FIFO, gaps included, so a frame keeps the spacing it had at the FIFO exit. The
 time from a word's ``rx_clk_P`` edge at the pins to its FIFO exit depends on the
-phase of the two clocks. While the FIFO is not backed up it lies between one
-``rx_clk_P`` cycle plus two core cycles and three ``rx_clk_P`` cycles plus six
-core cycles. Nothing in the frame data is changed.
+phase of the two clocks. It is counted from the edge on which the MAC launches
+the word, one cycle before the edge that samples it. While the FIFO is not
+backed up it lies between one ``rx_clk_P`` cycle plus two core cycles and three
+``rx_clk_P`` cycles plus six core cycles. Nothing in the frame data is changed.
 
 The 32-bit words are numbered from 0.
 
@@ -322,9 +330,10 @@ after its release. A frame is accepted or ignored whole, as follows.
 
 A frame that is open when a reset takes effect is cut, including one that began
 just after the reset fell. An rx reset makes the core side end that port's open
-frame with an errored last word, whose data and ``tx_empty_P`` are not
-specified. A core reset ends every frame in flight without a last word. The effects of each reset on the
-tables and registers are given in the *Oita-IFP specification*, section Resets.
+frame with an errored last word. The data and ``tx_empty_P`` of that word and
+the frame's descriptor are not specified. A core reset ends every frame in
+flight without a last word. The effects of each reset on the tables and
+registers are given in the *Oita-IFP specification*, section Resets.
 
 
 Partition ports
@@ -433,8 +442,9 @@ Lookup buses
 Every bus runs on ``core_clk``, carries at most one transfer a cycle and has no
 backpressure. A request and its responses carry the slot number and the slot's
 generation bit. The partition ignores a response whose generation does not match
-the slot's current one. The latencies are given in the *Oita-IFP
-specification*, section Latency.
+the slot's current one. The partition takes a response from the cycle after its
+request. The latencies are given in the *Oita-IFP specification*, section
+Latency.
 
 Start-of-frame request
 ----------------------
@@ -520,7 +530,9 @@ End-of-frame request
 --------------------
 
 Sent after the frame's last word has left the FIFO and its start-of-frame
-response has arrived, only if learn or meter hit is 1, and never for a runt.
+response has arrived, only if learn or meter hit is 1, and never for a runt. It
+comes 4 core cycles after the start-of-frame response, or 4 to 5 after the last
+word leaves the FIFO when that is later.
 Learn is 1 when the port and its learning are enabled, the frame ended without
 error, is not a runt and is not a configuration frame, and the SA is unicast
 (SA bit 40 is 0).
@@ -649,11 +661,12 @@ On other ports such frames are forwarded as ordinary traffic.
      - ignored
      - ignored
 
-Commands are applied one at a time, in the order of their frames. A table code
-of 9 to 15 and a global address not listed below are ignored. A command takes
-effect within the window given under Requests that meet, at most 8 core cycles
-after its frame's last word has left the east edge of port 0. The host cannot
-read the tables back.
+Address bits above those listed are ignored (a VLAN command to address 0x1005
+writes VID 5). Commands are applied one at a time, in the order of their frames.
+A table code of 9 to 15 and a global address not listed below are ignored. A
+command takes effect within the window given under Requests that meet, at most 8
+core cycles after its frame's last word has left the east edge of port 0. The
+host cannot read the tables back.
 
 A clear writes zero to every word of the twelve SRAMs. Without traffic it ends
 2,048 to 2,168 core cycles after its command takes effect. Lookups go first at
@@ -949,8 +962,10 @@ A disabled gate is open with no IPV. An enabled gate is open with no IPV until
 its base time. From the base time it applies entry 0, then 1 and so on up to its
 last index, then 0 again, each for its interval. Times are compared by their
 difference modulo 2^48. Intervals under 64 ns are not followed exactly. A write
-to a gate's control or base time restarts it. A frame whose stream has gate
-enable set and whose gate is closed at lookup is dropped with reason 4.
+to a gate's control or base time restarts it. A base time already past at the
+restart is run from that time, an entry as each is fetched, and the gate state
+is not specified until the gate has caught up with ``tod``. A frame whose stream
+has gate enable set and whose gate is closed at lookup is dropped with reason 4.
 
 
 Requests that meet
@@ -971,9 +986,12 @@ Each access reaches its table within a window, counted in core cycles.
    * - meter operation reads its state
      - end-of-frame request
      - 2 to 14
-   * - learn written to the FDB
+   * - learn written to the FDB, no learn of its row queued ahead
      - end-of-frame request
      - 3 to 40
+   * - learn written to the FDB, k learns of its row queued ahead (k up to 7)
+     - end-of-frame request
+     - 3 to 40 + 6k, at most 82
    * - configuration command takes effect
      - last word leaving the FIFO
      - 2 to 40
@@ -982,6 +1000,16 @@ The arbiter of each bank serves start-of-frame lookups first, then end-of-frame
 meter operations, then maintenance (learning, configuration, aging, the meter
 sweep and clear), round robin among ports within a class. A lower class waits
 at most 16 cycles.
+
+The maintenance engine holds back an operation whose FDB row has a write in
+flight, so it writes learns of one row at most one every 6 core cycles. Learns
+of one row that arrive faster than that fill the 8-entry queue, and the rest are
+dropped. Four ports that each learn a station of one row with every minimum
+frame at the rated load offer one such learn every 4 cycles, and about a third
+are dropped, more when lookups read the same banks. At the 25G MAC rate of one
+minimum frame every 24 core cycles a port, four ports on one row match the
+engine's rate, so the queue can still overflow. A dropped learn is made again
+by the station's next frame.
 
 .. list-table::
    :header-rows: 1
@@ -998,8 +1026,9 @@ at most 16 cycles.
        entry
    * - two learns on one row, including one key from two ports
      - the engine serializes them in queue order (port order within a cycle),
-       and the second sees the first's write, so the higher port ends as the
-       key's port
+       and the second sees the first's write. Requests of frames that end
+       together can arrive in different cycles, since each waits for its own
+       lookup, so which of their ports ends as the key's port is not specified
    * - aging, learning and configuration on one row
      - serialized in order of arrival at the engine, each seeing the previous
        write
@@ -1028,7 +1057,7 @@ at most 16 cycles.
      - the response is ignored by its generation bit
    * - learning queue full
      - the requests of one cycle enter in port order and those that do not fit
-       are dropped, so the higher ports lose first
+       are dropped, so within a cycle the higher ports lose first
    * - configuration command during a clear
      - discarded
    * - frame during a clear

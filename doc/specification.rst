@@ -243,15 +243,16 @@ Hashing
    key bits XOR a CRC of the upper ones, so an entry stores only the upper bits.
 
 In-flight slots
-   ``SLOTS`` slots. A slot is held from the first word leaving the FIFO until the
-   last word leaves the east edge, and keeps the SA key, the lookup result, the
-   byte count and the end-of-frame state. Requests and responses carry the slot
-   number and a generation bit, so a late response cannot land on a reused
-   slot. A frame that finds no free slot is forwarded with a drop descriptor.
-   So is a frame whose start-of-frame request would follow the port's previous
-   one too closely for the top's request queue. It keeps its slot until its last
-   word leaves, but makes no lookup. The spacing rule is given in the *Oita-IFP
-   interface*, section Start-of-frame request.
+   ``SLOTS`` slots. A slot is taken when the first word leaves the FIFO and is
+   free again one cycle before the last word leaves the east edge, because the
+   egress frees it as that word enters the output register. It keeps the SA key,
+   the lookup result, the byte count and the end-of-frame state. Requests and
+   responses carry the slot number and a generation bit, so a late response
+   cannot land on a reused slot. A frame that finds no free slot is forwarded
+   with a drop descriptor. So is a frame whose start-of-frame request would
+   follow the port's previous one too closely for the top's request queue. It
+   keeps its slot as any other frame does, but makes no lookup. The spacing rule
+   is given in the *Oita-IFP interface*, section Start-of-frame request.
 
 Delay line
    A circular buffer of 32 entries of 32 data bits with framing, written and read
@@ -373,12 +374,12 @@ assertion fails on any response later than 22 cycles.
    * - minimum frame at one word a cycle, last word leaves the FIFO
      - 15
      - 15
-   * - end-of-frame request, after the start-of-frame response
-     - 26
-     - 28
+   * - end-of-frame request, start-of-frame response + 4
+     - 29
+     - 31
    * - end-of-frame response, at most request + 14
-     - 40
-     - 42
+     - 43
+     - 45
    * - last word leaves the east edge with its status
      - 47
      - 47
@@ -1184,11 +1185,17 @@ word leaves at 32. A response at the assertion limit of 22 would still be
 registered at cycle 31 at 10G.
 
 The end-of-frame path is tightest for a minimum frame whose 16 words leave the
-FIFO on consecutive cycles. Its request waits for the start-of-frame response,
-and under contention its response comes at cycle 40 or 42, against cycle 47 for
-its last word at the east edge. A longer frame sends its request once its last
-word has left the FIFO, which leaves 17 cycles or more before that word reaches
-the east edge.
+FIFO on consecutive cycles. Its request waits for the start-of-frame response.
+The partition registers the response at its pin, marks the slot ready in the
+next cycle, registers its choice among the ready slots and then registers the
+request at its pin, so the request leaves 4 cycles after the response, at cycle
+29 or 31 under contention. The end-of-frame response then comes by cycle 43 or
+45. The partition registers it and puts the colour into the status register in
+the next cycle, so a response at cycle 45 is the latest that still leaves with
+the last word at cycle 47. That leaves 2 cycles to spare at 25G and none at
+10G. A longer frame sends its request 4 to 5 cycles after its last word has
+left the FIFO, and its response comes 13 cycles or more before that word
+reaches the east edge.
 
 Setup uncertainty
 -----------------
@@ -1243,12 +1250,13 @@ last word.
 Slots
 -----
 
-A minimum frame holds its slot from its first word leaving the FIFO (cycle 0)
-until its last word leaves the east edge (cycle 47), 48 cycles. At one minimum
-frame every 16 cycles that needs three slots. A longer frame of n words holds its
-slot for n + 32 cycles and the next frame cannot start for n cycles, so three
-slots are enough for every frame of 64 bytes or more. ``SLOTS`` = 6, set by
-the sizing rule, leaves three spare.
+A minimum frame takes its slot as its first word leaves the FIFO (cycle 0), and
+the slot is free again at cycle 46, one cycle before the last word leaves the
+east edge, so the frame holds it for 46 cycles. At one minimum frame every 16
+cycles that needs three slots. A longer frame of n words holds its slot for n +
+30 cycles and the next frame cannot start for n cycles, so three slots are
+enough for every frame of 64 bytes or more. ``SLOTS`` = 6, set by the sizing
+rule, leaves three spare.
 
 Meter timestamp and sweep
 -------------------------
@@ -1287,6 +1295,16 @@ Time of day
 ``tod`` counts nanoseconds in 48 bits and wraps after 2^48 ns, about 78 hours.
 Gates and aging compare times by their difference modulo 2^48, and meters by the
 difference of their 16-bit timestamps, so the wrap needs no special handling.
+
+``tod`` may also step, and aging, meters and gates take a step as elapsed time.
+After a forward step the scanner makes every visit that has fallen due, one
+every 2 core cycles at most, and skips none. A step of 4 x 1,024 aging steps or
+more can therefore age out every learned station, while static entries stay. A
+step of 4.19 ms or more wraps a meter's 16-bit elapsed time, so the meter
+refills for the step modulo 4.19 ms. A gate runs its list forward an entry at a
+time until it has caught up with ``tod``. After a backward step, aging visits
+and gate changes wait until ``tod`` reaches their times again, and a meter sees
+an elapsed time of 4.19 ms less the step.
 
 Scan-shift clock window
 -----------------------

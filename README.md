@@ -179,7 +179,7 @@ again.
 
 - The partition's assertions start once `rst_n` has been low for one edge. Under gate-level simulation from random starts, the reset pipe can pulse low before the real reset, so a check may start too early; the top's units wait for four low edges.
 - The reworked FDB learning-queue pointer drives about 460 loads into the head-row check. On the layout of run 27 the 25G setup of every ECO pass was set by the far end of one 57-load net there (a BUFx16f driving 64 fF, its far NAND2 taking 126.6 ps after the first pass), and the routed figure moved with how the router ran that net: -1.1 ps after the first pass, -5.4 ps after the second and +25.3 ps at sign-off after the third. The ECO's reading did not predict it, since the resizer times a net that it changes on a placement estimate and the re-reading keeps the old routed parasitics of a net whose driver was resized. A second driver for that net's far loads, tried on the second pass's layout, took the re-read figure from -5.6 to +5.9 ps; it was not routed and is not in the flow.
-- With a 2 ns aging step and all four ports learning in the same cycle, the unit bench dropped 23 learns; at the rated load none are dropped.
+- Learns of one FDB row are written at most one every 6 core cycles, so four ports that learn stations of one row at the rated load overflow the learning queue. The integration notes' known limits give the load and the wait.
 - The ECO stage times the nets that a pass makes on a placement estimate until they are routed, so it runs in passes, each on the last routed layout, until a pass finds nothing under its bars (15 ps of setup, 3 ps of hold) or after three. The resizer of this OpenROAD release (26Q2) estimates anew from placement every net that it changes, one whose load it only swapped to another VT too, and its repair command switches to the global router's incremental mode on a fully routed design, where the router's net map lacked nets and the session crashed (SIGSEGV in `GlobalRouter::addDirtyNet` and `getPinGridPositions`, run 24). The ECO therefore answers the resizer's routed-design test with no during each repair, reads the routed wires again after each setup repair and repairs up to three times, repairs to a 25 ps setup margin, and keeps the wires of nets changed only by VT swaps in place. The cause inside the global router was not found. On run 27 a session repaired hold only where its mode read under the bar before its setup repair, and the first pass's 25G session ended at +0.8 ps of hold, left to the next pass. A session now reads hold again after its setup repair and repairs it in the same session; this has not yet run on a layout.
 - The MAC clocks of `u_port1` and `u_port2` cross about 205 um from the west pins and reach their flops 292.6 and 310.7 ps after their ports, flat at SS (run 27), within the 350 ps target by 39 ps; ports 0 and 3 take 198 ps.
 - The partition times hold from `rx_rst_n` in `scan_shift` against `core_clk`, as the top times `rx_rst_n_0` to `rx_rst_n_3` on `scan_clk` (run 25). Only the partition's `scan_shift` views carry that check, because `test_mode` opens the path past the receive reset synchronizers. The top's repair reads those views in its shift sessions, but the top's sign-off takes one view a corner for every mode, the flow-mode views, and so does not see that check. Flat timing does.
