@@ -531,8 +531,10 @@ End-of-frame request
 
 Sent after the frame's last word has left the FIFO and its start-of-frame
 response has arrived, only if learn or meter hit is 1, and never for a runt. It
-comes 4 core cycles after the start-of-frame response, or 4 to 5 after the last
-word leaves the FIFO when that is later.
+comes 4 core cycles after the start-of-frame response when the response
+arrives after the last word has left the FIFO, and 4 to 5 core cycles after the
+last word leaves the FIFO when the response arrived earlier or in the same
+cycle.
 Learn is 1 when the port and its learning are enabled, the frame ended without
 error, is not a runt and is not a configuration frame, and the SA is unicast
 (SA bit 40 is 0).
