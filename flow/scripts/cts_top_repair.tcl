@@ -597,24 +597,59 @@ foreach gate $::sram_gates {
     [clock_arrival_at [iterm_name $pin] core_hi_clk] $delay [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# tod register leaf
-# The tod registers, taken off the tree before it was built, get a leaf of their own at their
-# centre, fed from the tree net within 80 um whose arrival lies one leaf stage ahead of the mean
-# top flop, so that they sit at the port budget's reference. The stage's delay is measured on a
-# first choice and the net chosen again with it. The leaf is a BUFx24 in LVT: on run 23's
-# layout its RVT twin took 69.2 ps at SS and put tod_q[1] 42.68 ps after the mean register, past
-# the port skew limit of 42.667 ps, and its SLVT twin left 1.6 ps of the tod hold where the LVT
-# twin left 9 ps (run 24). A BUFx12f gave the 48 clock pins 61.5 ps of slew at TT, over the limit
-# of 60 ps (run 20).
-set sum_x 0.0
-set sum_y 0.0
-foreach name $::tod_clock_pins {
-  lassign [pin_point $name] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+# tod register leaves
+# The tod registers, taken off the tree before it was built, get two leaves of their own, one at
+# the centre of each half, fed from the tree net within 80 um whose arrival lies one leaf stage
+# ahead of the mean top flop, so that they sit at the port budget's reference. The halves are
+# split at the median along the line between the two registers furthest apart. The stage's delay
+# is measured on a first choice and the net chosen again with it. Each leaf is a BUFx24 in LVT:
+# on run 23's layout its RVT twin took 69.2 ps at SS and put tod_q[1] 42.68 ps after the mean
+# register, past the port skew limit of 42.667 ps, and its SLVT twin left 1.6 ps of the tod hold
+# where the LVT twin left 9 ps (run 24). A BUFx12f gave the 48 clock pins 61.5 ps of slew at TT
+# (run 20), and so did one BUFx24 for all 48 after routing the gated top at 31aaf11, whose tod
+# registers lie in an L of 25 by 33 um (run 32's placement); the limit is 60 ps.
+proc split_in_two {names} {
+  set points {}
+  foreach name $names {
+    lappend points [pin_point $name]
+  }
+  set far -1.0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $points $j] xj yj
+      set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$distance > $far} {
+        set far $distance
+        set ends [list $xi $yi $xj $yj]
+      }
+    }
+  }
+  lassign $ends x0 y0 x1 y1
+  set projected {}
+  foreach name $names point $points {
+    lassign $point x y
+    lappend projected [list $name [expr {($x - $x0) * ($x1 - $x0) + ($y - $y0) * ($y1 - $y0)}]]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 1 $projected] {
+    lappend sorted [lindex $item 0]
+  }
+  set half [expr {$count / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
-set centre_x [expr {$sum_x / [llength $::tod_clock_pins]}]
-set centre_y [expr {$sum_y / [llength $::tod_clock_pins]}]
+proc centre_of {names} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $names {
+    lassign [pin_point $name] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+}
+lassign [centre_of $::tod_clock_pins] centre_x centre_y
 set candidates {}
 foreach driver [register_tree_drivers] {
   set inst [$driver getInst]
@@ -631,16 +666,22 @@ if {![llength $candidates]} {
   utl::error FLW 26 "no tree net with a core_hi_clk arrival within 80 um of the tod registers"
 }
 set flop_mean [mean_clock_arrival core_hi_clk slow]
-set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tod_clock_leaf]
-set leaf_net [odb::dbNet_create $block tod_clock]
-$leaf_net setSigType CLOCK
-[$leaf findITerm Y] connect $leaf_net
-foreach name $::tod_clock_pins {
-  [$block findITerm $name] connect $leaf_net
+set tod_leaves {}
+set side 0
+foreach half [split_in_two $::tod_clock_pins] {
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tod_clock_leaf_$side]
+  set leaf_net [odb::dbNet_create $block tod_clock_$side]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  foreach name $half {
+    [$block findITerm $name] connect $leaf_net
+  }
+  lassign [clear_point {*}[centre_of $half]] x y
+  $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $leaf setPlacementStatus PLACED
+  lappend tod_leaves $leaf
+  incr side
 }
-lassign [clear_point $centre_x $centre_y] x y
-$leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-$leaf setPlacementStatus PLACED
 set stage 40.0
 foreach round {1 2} {
   set best ""
@@ -653,18 +694,35 @@ foreach round {1 2} {
     }
   }
   lassign $best inst arrival
-  set input [$leaf findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+  foreach leaf $tod_leaves {
+    set input [$leaf findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$inst findITerm Y] getNet]
   }
-  $input connect [[$inst findITerm Y] getNet]
   estimate_parasitics -placement
-  set tod_arrival [clock_arrival_at [lindex $::tod_clock_pins 0] core_hi_clk]
+  set tod_arrival [mean_arrival $::tod_clock_pins core_hi_clk]
   set stage [expr {$tod_arrival - $arrival}]
 }
 global_connect
 estimate_parasitics -placement
-utl::report [format "%d tod register clock pins on a leaf fed by %s, at %.1f ps against the mean top flop's %.1f ps" \
+foreach leaf $tod_leaves {
+  set net [[$leaf findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [iterm_name $iterm]
+    }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [clock_arrival_at $pin core_hi_clk]
+  }
+  utl::report [format "%s: %d tod register clock pins, at %.1f to %.1f ps" [$leaf getName] [llength $pins] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+utl::report [format "%d tod register clock pins on two leaves fed by %s, at a mean %.1f ps against the mean top flop's %.1f ps" \
   [llength $::tod_clock_pins] [$inst getName] $tod_arrival $flop_mean]
 
 # test_mode tree
