@@ -18,16 +18,16 @@ ifp_port,wire_length_um,61461.2
 oita_ifp,bench_cycles,21863
 oita_ifp,bench_frame_interval_cycles,16
 oita_ifp,bench_latency_spread_cycles,1
-oita_ifp,cell_area_um2,8082.8
+oita_ifp,cell_area_um2,7757.54
 oita_ifp,core_area_um2,73156.6
 oita_ifp,die_area_um2,73680.1
 oita_ifp,excepted_endpoints,124
-oita_ifp,exceptions,15
-oita_ifp,hold_slack_ns,0.005706
+oita_ifp,exceptions,16
+oita_ifp,hold_slack_ns,0.005466
 oita_ifp,max_delays_ns,0.853333
 oita_ifp,period_ns,0.853333
-oita_ifp,power_mw,105.982
-oita_ifp,setup_slack_ns,0.010356
-oita_ifp,synth_cells,46232
-oita_ifp,timed_endpoints,64422
-oita_ifp,wire_length_um,632090
+oita_ifp,power_mw,55.505
+oita_ifp,setup_slack_ns,0.004439
+oita_ifp,synth_cells,36965
+oita_ifp,timed_endpoints,64938
+oita_ifp,wire_length_um,616745
