@@ -299,6 +299,15 @@ typical-only SRAM views and are estimates.
      -
      -
      - 6,284.26 um\ :sup:`2` of cells at the floorplan; starting utilization 51.9%, the floorplan check fails (target 53 +- 1%)
+   * - 32
+     - both levels, one ``make -j2 signoff`` of the gated RTL from an empty build folder, the tod registers on two leaves: SIGNOFF PASS at the partition; at the top every check but the record, which held release 1.0.1's figures and was written again from this layout; the targets script fails
+     - 979475d
+     - +4.4 (sign-off); flat +19.0
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router violations, DRC deck passed
+     - 7,757.5 um\ :sup:`2` of cells; 616,745 um of wire; clock slew 34.8 ps at TT; power 55.5 mW at SS; flat core skew 169.5 ps (target 100 ps)
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -309,4 +318,5 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``17_top_tree_balance.rst``, ``18_release_layout.rst``,
 ``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``, ``21_rebuild.rst``,
 ``22_release_1_0_1.rst``, ``23_activity.rst``, ``24_gated_tree.rst``,
-``25_power_and_skew_1_0_1.rst``, ``26_gated_placement.rst``.
+``25_power_and_skew_1_0_1.rst``, ``26_gated_placement.rst``,
+``27_gated_top_routed.rst``.
