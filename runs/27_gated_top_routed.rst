@@ -83,7 +83,10 @@ netlist, and in ``scan_shift`` the constraints hold ``scan_en`` at the 9,734
 scan flops' select pins rather than at the port, a second case analysis
 statement, since OpenSTA passes no clock edge through a clock gate whose test
 pin is held. The excepted endpoints stay at 124. The record was written again
-from this layout with ``signoff run --record``.
+from this layout with ``signoff run --record`` (d9c26cf), a run that passed 29
+checks. ``make -j2 signoff NUM_CORES=12`` then ran again on the same build
+folder, kept every flow stage, and judged both levels anew: SIGNOFF PASS at
+the partition (28 checks) and at the top (30 checks, the record with them).
 
 Figures of the top, from its sign-off (estimates, typical-only SRAM views):
 

@@ -36,13 +36,14 @@ and made another layout, on which the ECO passes then stopped (run 26). Its
 figures stay in the table below, marked as not rebuilt.
 
 **Release 1.1, power recovery by clock gating, is in work on this branch and is
-not signed off.** Its RTL puts every SRAM clock pin and 69 register groups of
+not released.** Its RTL puts every SRAM clock pin and 69 register groups of
 the top behind clock gates (83 ICGx1 in all) and selects the learning queue's
 head with one-hot copies of its pointer. The locked bench passes on it, with
 clock gate checks of its own (run 28 measured the activity that the gates
 were chosen from). `make -j2 signoff NUM_CORES=12` of this branch builds it
-to GDS (run 32, layout of 979475d, 3 h 18 min): sign-off passes at both levels
-with the record written from that layout, and so do flat timing, both scan
+to GDS (run 32, layout of 979475d, 3 h 18 min): with the record written from
+that layout, sign-off passes at both levels (28 checks at the partition and 30 at
+the top, d9c26cf), and so do flat timing, both scan
 shifts, the four-state check and the mux pulse test, while the targets script
 fails. The core skew across the hierarchy is 169.5 ps at SS against the 100 ps
 target, the top starts at 51.9% utilization against 53 +- 1%, and five targets
