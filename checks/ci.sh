@@ -53,6 +53,8 @@ own_checks() {
   echo $? > "$out/reset_bypass.status"
   PLANT_OUT="$out/clock_gate_plant" checks/clock_gate_plant.sh > "$out/clock_gate_plant.log" 2>&1
   echo $? > "$out/clock_gate_plant.status"
+  checks/signoff_config_test.sh > "$out/signoff_config.log" 2>&1
+  echo $? > "$out/signoff_config.status"
 }
 
 signoff lock > "$out/lock.log" 2>&1
@@ -66,7 +68,7 @@ wait
 
 passed=0
 failed=0
-for step in lock function_oita_ifp function_ifp_port ci_flow early_ifp_port synth_oita_ifp early_oita_ifp mux_pulse reset_bypass clock_gate_plant; do
+for step in lock function_oita_ifp function_ifp_port ci_flow early_ifp_port synth_oita_ifp early_oita_ifp mux_pulse reset_bypass clock_gate_plant signoff_config; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo missing)
   detail=""
   [ -f "$out/$step.verdict" ] && detail=$(cat "$out/$step.verdict")

@@ -3,9 +3,11 @@ import json
 import os
 import re
 import sys
-import tomllib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_config import ConfigError, resolved
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("ifp_port", "oita_ifp")
@@ -65,17 +67,13 @@ def results_folder(level):
     return os.path.join(ROOT, "build", "flow", level, "results", "asap7", level, "base")
 
 
+# the database that sign-off judges, read from the level's configuration and its includes
 def signoff_odb(level):
-    path = os.path.join(ROOT, "signoff", f"{level}.toml")
+    path = os.path.join("signoff", f"{level}.toml")
     try:
-        with open(path, "rb") as stream:
-            settings = tomllib.load(stream)
-        odb_path = settings["files"]["odb"]
-        for name, value in settings.get("vars", {}).items():
-            odb_path = odb_path.replace(f"${name}", value)
-        return os.path.join(ROOT, odb_path)
-    except (OSError, KeyError, tomllib.TOMLDecodeError):
-        return path + " [files] odb"
+        return os.path.join(ROOT, resolved(path, "files.odb"))
+    except ConfigError as error:
+        return f"{path} [files] odb ({error})"
 
 
 databases = {}
@@ -308,9 +306,14 @@ def main():
     parser.add_argument("--floorplan", action="append", metavar="LEVEL=FILE", help="database at the floorplan")
     parser.add_argument("--report", action="append", metavar="LEVEL=FILE", help="sign-off report.json")
     parser.add_argument("--flat", default=os.path.join(ROOT, "build", "checks", "flat_timing", "flat_timing.txt"))
+    parser.add_argument("--paths", action="store_true", help="print each level's routed database and stop")
     arguments = parser.parse_args()
 
     final = level_paths(arguments.db, signoff_odb)
+    if arguments.paths:
+        for level in LEVELS:
+            print(level, os.path.relpath(final[level], ROOT))
+        return
     start = level_paths(arguments.floorplan, lambda level: os.path.join(results_folder(level), "2_floorplan.odb"))
     signed = level_paths(arguments.report, lambda level: os.path.join(ROOT, "build", "signoff", level, "report.json"))
     flat_path = os.path.abspath(arguments.flat)
