@@ -308,6 +308,15 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations, DRC deck passed
      - 7,757.5 um\ :sup:`2` of cells; 616,745 um of wire; clock slew 34.8 ps at TT; power 55.5 mW at SS; flat core skew 169.5 ps (target 100 ps)
+   * - 33
+     - both levels, sign-off, flat timing and the targets script again on run 32's layout, the script reading the top's database through its includes: SIGNOFF PASS at both levels; 21 of 24 targets met, the three missed in ``signoff/pending``
+     - fea8566
+     - +4.4 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - as run 32
+     - outline 1.250; M1-M7; SLVT 9.0% of the top, 12.1% of the block; channels 2.14 um; core skew 169.5 ps (target 100 ps); utilization 51.9% (53 +- 1%)
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_supply_check.rst``, ``05_partition_route.rst``,
@@ -319,4 +328,4 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``19_third_eco_pass.rst``, ``20_receive_reset_hold.rst``, ``21_rebuild.rst``,
 ``22_release_1_0_1.rst``, ``23_activity.rst``, ``24_gated_tree.rst``,
 ``25_power_and_skew_1_0_1.rst``, ``26_gated_placement.rst``,
-``27_gated_top_routed.rst``.
+``27_gated_top_routed.rst``, ``28_targets_pending.rst``.

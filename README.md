@@ -26,7 +26,7 @@ at each level, run on its own (partition 27 checks, top 29), and `make handoff`
 built all 34 views from this layout (HANDOFF PASS). The lock check is not
 applicable in that clone, which lies outside the workspace that holds the
 locked files, and `signoff lock` passes in the project checkout at the same
-commit. Nothing is pending. The
+commit. Nothing was pending at ffbf638. The
 top's figures rest on the typical-only SRAM views and are estimates.
 
 Release 1.0 (b20dbdc, run 24) did not rebuild from committed files. Its top
@@ -35,8 +35,8 @@ partition's placed views, while a plain build from empty read the routed views
 and made another layout, on which the ECO passes then stopped (run 26). Its
 figures stay in the table below, marked as not rebuilt.
 
-**Release 1.1, power recovery by clock gating, is in work on this branch and is
-not released.** Its RTL puts every SRAM clock pin and 69 register groups of
+**Release 1.1, power recovery by clock gating, is in work on this branch. It is
+not signed off and not released.** Its RTL puts every SRAM clock pin and 69 register groups of
 the top behind clock gates (83 ICGx1 in all) and selects the learning queue's
 head with one-hot copies of its pointer. The locked bench passes on it, with
 clock gate checks of its own (run 28 measured the activity that the gates
@@ -45,10 +45,11 @@ to GDS (run 32, layout of 979475d, 3 h 18 min): with the record written from
 that layout, sign-off passes at both levels (28 checks at the partition and 30 at
 the top, d9c26cf), and so do flat timing, both scan
 shifts, the four-state check and the mux pulse test, while the targets script
-fails. The core skew across the hierarchy is 169.5 ps at SS against the 100 ps
-target, the top starts at 51.9% utilization against 53 +- 1%, and five targets
-find no database (Known weaknesses). The figures in the table below are those of
-release 1.0.1. To build release
+fails three of its 24 targets (run 33): the core skew across the hierarchy is
+169.5 ps at SS in both rates against the 100 ps target, and the top starts at
+51.9% utilization against 53 +- 1%. Each of the three stands in
+`signoff/pending` with its figure and cause. The figures in the table below are
+those of release 1.0.1. To build release
 1.0.1 again, check out ffbf638 in a fresh clone and run
 `make -j2 signoff NUM_CORES=12` there: run 30 did so on another machine of the
 same kind and got every database of run 27 back, bit for bit, in 3 h 45 min.
@@ -132,11 +133,11 @@ top under `make -j2` (full list in runs/22_release_1_0_1.rst):
 | RTL | complete at full size; frozen at df9f4aa, with the two changes named above |
 | scan | 20 chains stitched by location; the shift simulation passes on both routed levels of run 27 |
 | partition | routed to GDS at SLOTS = 6 with SLVT trees; rx_rst_n timed for hold in shift (run 25); SIGNOFF PASS with 27 checks on the layout of run 27, equal to run 23's |
-| top | floorplan of run 18, trees of runs 19 to 22 with the tod leaf, PLL branches, rate select and test_mode tree in the tree step (run 26), routed with 0 violations and taken through three ECO passes (run 27); SIGNOFF PASS with 29 checks; nothing is pending |
-| own checks | on the layout of run 27 flat timing passes in every mode and corner, the targets script passes all 24 targets, and mux pulse, four-state and both scan shifts pass; the reset bypass proof passes, and fails on its planted case, in CI |
+| top | floorplan of run 18, trees of runs 19 to 22 with the tod leaf, PLL branches, rate select and test_mode tree in the tree step (run 26), routed with 0 violations and taken through three ECO passes (run 27); SIGNOFF PASS with 29 checks; nothing was pending at ffbf638 |
+| own checks | on the layout of run 27 flat timing passes in every mode and corner, the targets script passes all 24 targets, and mux pulse, four-state and both scan shifts pass; the reset bypass proof passes, and fails on its planted case, in CI; so does the test of the configuration reader that the targets script takes its databases from, which refuses each of five planted faults (a key set twice, a missing include, an unknown variable, an include loop, a missing key) |
 | release 1.1 RTL and tests | clock gates and head select in the RTL; the locked bench passes unchanged (12 runs, also from random starts) and the four-state check passes; the clock gate checks run as an extra bench and fail on a planted open and a planted closed gate; coverage 99.5% of lines and 98.2% of branches; mutants 27 of 30 and 15 of 20 caught (d5301a3); sign-off's gate-level simulation, equivalence and RTL comparison pass on the final netlist of run 32 |
 | release 1.1 plan | clock gating section of the specification, reviewed (R29 to R37 in the review table) |
-| release 1.1 layout | routed by `make signoff` (run 32, 979475d), 0 router violations, two ECO passes, the second finding nothing under its bars; SIGNOFF PASS at both levels with the record written from it; clock slew at TT 34.8 ps, the tod registers on two leaves; setup +4.4 ps at SS and hold +5.5 ps at FF (estimate); power 55.5 mW at SS in `func_25g` (estimate); flat timing, both scan shifts, four-state and mux pulse pass; the targets script fails: core skew across the hierarchy 169.5 ps at SS (target 100 ps), starting utilization 51.9% (53 +- 1%), five targets missing; placement alone (run 31) and tree step trials (run 29) came first |
+| release 1.1 layout | routed by `make signoff` (run 32, 979475d), 0 router violations, two ECO passes, the second finding nothing under its bars; SIGNOFF PASS at both levels with the record written from it; clock slew at TT 34.8 ps, the tod registers on two leaves; setup +4.4 ps at SS and hold +5.5 ps at FF (estimate); power 55.5 mW at SS in `func_25g` (estimate); flat timing, both scan shifts, four-state and mux pulse pass; the targets script measures all 24 targets on it and fails three, each in `signoff/pending`: core skew across the hierarchy 169.5 ps at SS in both rates (target 100 ps) and starting utilization 51.9% (53 +- 1%); outline 1.250, layers M1-M7, SLVT 9.0% of the top's cells and 12.1% of the whole block's, widest channel 2.14 um (run 33); placement alone (run 31) and tree step trials (run 29) came first |
 | repeatable build | two clones at different paths gave equal databases through the top's tree step (run 27); the build reads only committed files, `NUM_CORES` and the tool versions |
 
 ## Building
@@ -162,6 +163,7 @@ the model and the scripts.
 | `make learn-probe-oita_ifp` | loads and worst path of the learning queue's head select on the placed top |
 | `make clock-gate-plant` | the clock gate checks on a planted open gate and a planted closed gate, which must both be reported |
 | `checks/power_breakdown.py build/signoff/NAME` | sign-off's power by group, each macro and the top's cells by unit; `signoff/oita_ifp_10g.toml` measures power in `func_10g` |
+| `checks/signoff_config.py CONFIG KEY` | one key of a sign-off configuration, such as `files.odb`, read through its includes and `[vars]` as sign-off reads it (`-D NAME=VALUE` overrides a variable) |
 | `checks/skew_report.sh` | the earliest and latest core registers by level and the partition branches stage by stage, on the final layout |
 
 `build/` holds every result and may be a link to a larger disk.
@@ -197,9 +199,8 @@ again.
 - The detailed router of this OpenROAD release (26Q2) stops an incremental route with DRT-1231 where a kept wire was cut at a worker boundary inside its own pin bar and the box on the far side is routed again (run 26). The ECO's route session takes the wires off such nets (40 on run 23's first pass) before it routes. The wires that the ECO route makes can in principle be cut so in its own first iteration. The make rule has no full-route fallback any more, so such a stop would end the ECO stage with an error.
 - `make` runs with 4 threads unless NUM_CORES is given. Runs 23 and 24 used 12 for every stage of both levels, and release 1.0.1 (run 27) used 12 with `make -j2`. A build repeats exactly only at the same thread count.
 - Margins left on the release 1.0.1 layout: core skew across the hierarchy 97.6 ps at SS against 100 ps, hold +5.8 ps at FF, flat 25G setup +8.4 ps at SS. The ECO stage ran all three passes and stopped on its limit, not on a pass that changed nothing. The lock check reads not applicable in a clone outside the workspace that holds the locked files; `signoff lock` passes in the project checkout at the same commit.
-- Release 1.1 keeps the die of release 1.0.1 for chip integration, and its gated netlist, 873 um2 smaller, then starts at 51.9% utilization, outside the floorplan check's 53 +- 1% (runs 31 and 32). A die sized at 53% no longer holds the VLAN pair between the partitions (run 29). The item is open, and the targets script fails on it.
-- The tree step of the gated top (run 29) hangs each gate's clock pin on the register tree by measured arrival. The gates slowed the nets they hung on, the gated flops spread from 278 to 479 ps, and the core skew came to 200.7 ps; padding the early gated branches brought it to 172.1 ps. A gated branch takes 70 to 114 ps from its gate to its flops, and the nets within 80 um of the latest gates (the gate engines') offer no tap that early, so the next step is a tap buffer for each gate or shallower gated subtrees. Release 1.0.1's own 97.6 ps is set by the partition branches, not the top: one RVT BUFx2 padding `u_port3` for routing offsets measured on older trees, 44.6 ps late, and `u_port1` 24.4 ps early (run 30). The balance changes that follow from that took the gated top's trial from 172.1 to 138.2 ps at the tree step's estimate (run 29, trial 8), the partitions' pins then within 3 ps of each other. The routed gated top of run 32 reads a core skew across the hierarchy of 169.5 ps at SS, flat, and the targets script fails on it in both rates.
-- On this branch the top's sign-off configuration takes its `[files]` from the included `signoff/oita_ifp_common.toml`, and the targets script reads the database only from `signoff/oita_ifp.toml` itself. Five targets of the top (outline, routing layers, SLVT share of the top and of the whole block, channels) therefore read MISSING, and the script fails (run 32).
+- Release 1.1 keeps the die of release 1.0.1 for chip integration, and its gated netlist, 873 um2 smaller, then starts at 51.9% utilization, outside the floorplan check's 53 +- 1% (runs 31 and 32). A die sized at 53% no longer holds the VLAN pair between the partitions (run 29). The targets script fails on it, and it stands in `signoff/pending`.
+- The tree step of the gated top (run 29) hangs each gate's clock pin on the register tree by measured arrival. The gates slowed the nets they hung on, the gated flops spread from 278 to 479 ps, and the core skew came to 200.7 ps; padding the early gated branches brought it to 172.1 ps. A gated branch takes 70 to 114 ps from its gate to its flops, and the nets within 80 um of the latest gates (the gate engines') offer no tap that early, so the next step is a tap buffer for each gate or shallower gated subtrees. Release 1.0.1's own 97.6 ps is set by the partition branches, not the top: one RVT BUFx2 padding `u_port3` for routing offsets measured on older trees, 44.6 ps late, and `u_port1` 24.4 ps early (run 30). The balance changes that follow from that took the gated top's trial from 172.1 to 138.2 ps at the tree step's estimate (run 29, trial 8), the partitions' pins then within 3 ps of each other. The routed gated top of run 32 reads a core skew across the hierarchy of 169.5 ps at SS, flat; the targets script fails on it in both rates, and both stand in `signoff/pending`.
 - The clock gate checks run as an extra bench, in the coverage and mutant checks, and not in the bench or gate-level checks, because the main bench must not reach inside the design. Sign-off's mutant builds flatten the top, so only the 14 macro pin checks bind there.
 - The mutant check on the gated RTL (d5301a3) draws eight survivors, as before. Two of them now feed clock gates: the request-queue head mutant above (`count == 2` stuck at 0 in the head's load from the second entry, which no run reaches) and an FDB bank enable stuck at 1, the idle bank reads above, which the bank's gate follows, so the gate checks agree with it. Neither has a test that catches it yet.
 - The partition's floorplan and placement stages take the floorplan script as an input, so a change to the top's part of it runs them again; on run 31 they gave the same databases.
